@@ -1,0 +1,28 @@
+BUILD ?= build
+export BUILD
+
+.PHONY: all ci model model-tests cases bench-lane bench-top early signoff
+
+all: lane-place top-place
+
+ci:
+	bash scripts/ci.sh
+
+# MODELS AND CASES
+model:
+	$(MAKE) -C murphi
+
+model-tests:
+	/usr/bin/python3 -m pytest -q model
+
+cases:
+	python3 model/make_cases.py
+
+# FUNCTION
+bench-lane:
+	signoff run signoff/dps_lane.toml --only lock,design,bench
+
+bench-top:
+	signoff run signoff/horcajo_dps.toml --only lock,design,bench
+
+include flow/flow.mk

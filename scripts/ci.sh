@@ -1,0 +1,51 @@
+#!/bin/bash
+# Runs the CI steps in order and prints one closing line with the counts.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" >"$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+        tail -n 40 "$LOGS/$name.log"
+    fi
+}
+
+# signoff's verdict line must be PARTIAL or better; the exit code alone passes OPEN too
+verdict() {
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+step model_tests /usr/bin/python3 -m pytest -q model
+step lane_function verdict "$LOGS/lane_function.out" signoff run signoff/dps_lane.toml --only lock,design,bench,mutants
+step top_function verdict "$LOGS/top_function.out" signoff run signoff/horcajo_dps.toml --only lock,design,bench,mutants
+step lane_place make BUILD="$BUILD" lane-place
+step lane_early verdict "$LOGS/lane_early.out" signoff run signoff/dps_lane.toml --early "$BUILD/dps_lane/3_place.odb"
+step lane_floorplan make BUILD="$BUILD" lane-check
+step floorplan_check_fails make BUILD="$BUILD" lane-check-bad
+step top_synth make BUILD="$BUILD" top-synth
+step top_early verdict "$LOGS/top_early.out" signoff run signoff/horcajo_dps.toml --early "$BUILD/horcajo_dps/1_synth.v"
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
