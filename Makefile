@@ -10,7 +10,7 @@ ci:
 
 # MODELS AND CASES
 model:
-	$(MAKE) -C murphi
+	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
 model-tests:
 	/usr/bin/python3 -m pytest -q model

@@ -91,8 +91,8 @@ together. Positions advance packet 0 to 7, then subframe, then, after the last
 subframe of the frame (``SUBFRAMES`` + 1 subframes), to subframe 0 of the next
 frame tag (tag + 1 mod 16).
 
-A lane's head packet H (the oldest complete good packet that it holds) is
-compared with E:
+A lane's head packet H (the oldest complete good packet that it holds and has
+not yet committed to a release) is compared with E:
 
 - Same tag: H is ahead or behind E by (subframe, packet) as a 14-bit number.
 - Different tag: H is ahead when (H.tag - E.tag) mod 16 is 1 to 7, and behind
@@ -109,11 +109,17 @@ issued. The release carries E. Each lane then decides once, for E alone:
   words are accumulated for E, the lane counts a zero-filled packet and the
   frame is flagged.
 
-The lane's own expected position advances to E + 1 at that decision. A packet
+The decision takes the packet out of the comparison, so the next packet
+becomes the head while the released one is still being accumulated. The lane's
+own expected position advances to E + 1 at that decision. A packet
 for E that completes after the release is behind and is discarded. A head ahead
 of E stays and is used at its own position. So no word is lost, repeated or
 credited to another pixel, subframe or frame, and a lane that stops never stalls
 the others.
+
+seq_have answers for the seq_pos that the lane last sampled. After each release
+the sequencer ignores seq_have for 16 cycles, so that a lane's answer for the
+previous position never starts the deadline of the next one.
 
 Gap timeout and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,11 +130,16 @@ packet 0, and the sequencer adopts the tag of the lowest-numbered lane that hold
 such a packet, then releases it as above. frame_sync is high for 16 core cycles
 when resync starts and again when each frame's first position is released.
 
-Once a frame has released its first position, a gap timer runs from each
-release. If no lane holds E within 2,048 core cycles of the previous release,
-the frame is aborted: no results are sent for it, ``ABORTED_FRAMES`` counts it,
-``IRQ_STATUS.frame_aborted`` is set and the sequencer enters resync. A frame is
-never left waiting for a packet that no lane completes.
+Once a frame has released its first position, and until it releases its last,
+a gap timer runs from each release. If no lane holds E within 2,048 core cycles
+of the previous release, the frame is aborted: no results are sent for it,
+``ABORTED_FRAMES`` counts it, ``IRQ_STATUS.frame_aborted`` is set and the
+sequencer enters resync. A frame is never left waiting for a packet that no lane
+completes. Between frames (E is the next frame's first position) the timer does
+not abort: after 2,048 cycles without a release the sequencer returns to resync,
+counts nothing and leaves the running solve pass alone. An abort or a resync
+never changes the subframe-0 interlock. Only a core reset, which also ends the
+solve pass, returns it to its reset state.
 
 Accumulation and the bank port
 ------------------------------
