@@ -75,7 +75,9 @@
    "+test=ahb",
    "+test=resets",
    "+test=gap_abort",
-   "+test=reset_sweep"
+   "+test=reset_sweep",
+   "+test=skew_ppm +seed=2",
+   "+test=reset_sweep +seed=2"
   ],
   "timescale": "1ns/1ps"
  },

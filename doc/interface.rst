@@ -320,7 +320,14 @@ kept in the core domain and copied to the hclk side within 64 hclk cycles.
 core_rst_n clears them; hresetn does not.
 
 ``CTRL`` and ``SUBFRAMES`` take effect at the next frame's first position. A
-frame in progress keeps the values it started with.
+frame in progress keeps the values it started with. After hresetn alone the
+registers read their reset values while the core side runs on with its last
+configuration, until software writes ``CTRL`` or ``SUBFRAMES`` again.
+
+The frame error bit and ``IRQ_STATUS.frame_error`` follow zero-filled releases.
+``FRAME_COUNT`` and ``IRQ_STATUS.frame_done`` count every frame whose solve pass
+ended, dropped frames included. Packets discarded because they are behind the
+expected position are not counted.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -451,6 +458,12 @@ res_valid and res_data present the lane's oldest result. The merge pulses
 res_pop for one cycle to take it; the next result appears on the pins no earlier
 than 2 cycles after res_pop, and the merge takes each lane at most once in 8
 cycles.
+
+A release slot carries no accumulate. The 32 accumulates of the released
+position follow in the next slots, and seq_pos shows the released position in
+its release slot and the next expected position after it. In resync, seq_have
+means that the lane holds a head at subframe 0, packet 0 of any tag, and
+seq_head_tag gives that tag.
 
 The lane discards a word from its elastic buffer when the deskew FIFO is full,
 together with the rest of that packet, and reports a deskew overflow.

@@ -110,12 +110,20 @@ module dps_ahb_regs (
     assign coef_start = data_phase & ~bad & coef_idle & (commit | (window_read & ~read_started));
     assign coef_request = {window_read, data_addr[10:5], window_word, ahb_hwdata, staging};
 
-    always @(posedge hclk) begin
-        if (!hresetn)
-            staging <= 224'd0;
-        else if (write_done && window && window_word != 3'd7)
-            staging[32*window_word +: 32] <= ahb_hwdata;
-    end
+    // One enable per word: a variable part-select write is read differently
+    // by Yosys's Verilog writer and by Verilator, so it is avoided here.
+    genvar word;
+
+    generate
+        for (word = 0; word < 7; word = word + 1) begin : g_staging
+            always @(posedge hclk) begin
+                if (!hresetn)
+                    staging[32*word +: 32] <= 32'd0;
+                else if (write_done && window && window_word == word)
+                    staging[32*word +: 32] <= ahb_hwdata;
+            end
+        end
+    endgenerate
 
     // A read whose access ended in an error leaves its request to finish on
     // its own, and the late answer is ignored.
