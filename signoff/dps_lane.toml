@@ -20,3 +20,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+input_ns = [0.5, 3.6]
+against = "pin"
+
+[[timing.port]]
+name = ["bank_rdata*"]
+modes = ["func"]
+input_ns = [0.05, 0.45]
+
+[[timing.port]]
+name = ["bank_*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["coef_data*", "coef_valid"]
+modes = ["func"]
+input_ns = [0.05, 0.7]
+
+[[timing.port]]
+name = ["seq_*", "res_*", "coef_*", "core_rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.05, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[extra_bench]]
+top = "dps_lane_tb"
+files = ["tb/dps_lane_tb.v"]
+plusargs = ["+test=random", "+test=edges", "+test=ratio", "+test=stall", "+test=random +seed=2", "+test=ratio +seed=2"]

@@ -27,10 +27,16 @@ model = ["sim/fakeram7_64x256.v"]
 name = "dps_lane"
 lef = "build/dps_lane/dps_lane.lef"
 gds = "build/dps_lane/6_final.gds"
-lib = { slow = "build/dps_lane/dps_lane_slow.lib", typical = "build/dps_lane/dps_lane_typical.lib", fast = "build/dps_lane/dps_lane_fast.lib" }
+lib = { slow = "build/dps_lane/dps_lane_SS.lib", typical = "build/dps_lane/dps_lane_TT.lib", fast = "build/dps_lane/dps_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]

@@ -1,0 +1,33 @@
+# CLOCKS
+# In shift mode the lane's rx domain is switched onto the core_clk pin, so the
+# shift clock enters there and reaches every register.
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Shift mode selects the core_clk pin for the rx domain and holds every scan
+# flop on its scan input, with the clock gates open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set shift_inputs [get_ports * -filter "direction == input && name != core_clk && name != test_mode && name != scan_en"]
+set_input_delay {*}$outside -max 4000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,51 @@
+# FLOORPLAN
+set utilization 0.58                 ;# cells with scan flops, over the core
+set utilization_below 1.0            ;# points allowed once placed
+set utilization_above 6.0            ;# repair buffers and lockup latches
+set macro_count 0
+set macro_orients {}
+set macro_halo 0
+set partition_master ""
+set core_margin_x 0.216              ;# keeps the M1 and M2 rails, and their pins, off the die edge
+set core_margin_y 0.54               ;# two rows, keeps the M5 straps off the pin edges
+set top_aspect 3.0                   ;# width over height of the slice
+set top_channel 10.0                 ;# between partitions
+set top_edge 1.0                     ;# west and east of the partition row
+set top_strip 10.0                   ;# south of the partition row
+set top_band 10.0                    ;# between the partition row and the bank row
+set top_north_margin 4.0             ;# above the bank row
+set bank_macro fakeram_256x128
+
+# PINS
+# West to east on the north edge: bank, control, coefficients.
+set pin_layer M5
+set pin_spacing_tracks 2
+set pin_edge_rules {{rx_clk south} {rx_rst_n south} {lane_data* south} {lane_ctrl south} {* north}}
+set pin_layers {south M5 north M5}
+set north_pin_groups {
+    {bank_*}
+    {core_clk core_rst_n test_mode scan_en scan_in* scan_out* seq_* res_*}
+    {coef_*}
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER
+set power_pin_layer M6
+
+# SCAN
+set scan_chain_count 4
+set scan_flop_master SDFHx1_ASAP7_75t
+set lockup_master DLLx1_ASAP7_75t
+set scan_lockup_flavour L
+set sync_first_stage {*sync*/stage1$*}
+set scan_band 5.4                    ;# um, height of one serpentine band
+set scan_tree_ignore {test_mode}     ;# clock mux select, not a clock source
+
+# PLACEMENT
+set place_density 0.68
+set min_routing_layer M2
+set max_wire_length 150              ;# um, for repair_design
+set max_routing_layer M6

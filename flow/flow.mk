@@ -1,0 +1,105 @@
+BUILD ?= build
+NUM_CORES ?= 4
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR = $(abspath $(BUILD))
+STAGE = $(FLOW_DIR)/stage.sh
+TCL = $(FLOW_DIR)/tcl
+RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)) $(FLOW_DIR)/cells/dps_clock_gate.v
+
+# SYNTHESIS
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line,
+# and the own stages take the same list. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+orfs_synth = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
+    DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(NUM_CORES)
+orfs_results = $(BUILD_DIR)/orfs/results/asap7/$(1)/base
+
+# OWN STAGES
+# openroad_stage LEVEL SCRIPT LOG ENVIRONMENT, run in the level's build folder
+openroad_stage = cd $(BUILD_DIR)/$(1) && env LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(4) \
+    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(TCL)/$(2) > logs/$(3).log 2>&1 \
+    || { tail -30 logs/$(3).log; exit 1; }
+
+LANE = $(BUILD_DIR)/dps_lane
+LANE_SDC = $(PROJECT_DIR)/constraints/dps_lane.func.sdc
+LANE_SETTINGS = $(FLOW_DIR)/dps_lane/settings.tcl $(TCL)/libs.tcl
+
+.PHONY: lane-synth lane-floorplan lane-scan lane-place lane-abstract lane-check
+lane-synth:
+	@mkdir -p $(LANE)/logs
+	@$(STAGE) $(LANE)/1_synth.v "$(call orfs_synth,dps_lane) clean_synth $(call orfs_results,dps_lane)/1_2_yosys.v > $(LANE)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(LANE)/logs/1_synth.log; exit 1; }; \
+	    cp $(call orfs_results,dps_lane)/1_2_yosys.v $(LANE)/1_synth.v" \
+	    $(RTL) $(FLOW_DIR)/dps_lane/config.mk $(LANE_SDC)
+
+lane-floorplan: lane-synth
+	@$(STAGE) $(LANE)/2_floorplan.odb "$(call openroad_stage,dps_lane,floorplan_lane.tcl,2_floorplan,NETLIST=1_synth.v OUTPUT=2_floorplan.odb)" \
+	    $(LANE)/1_synth.v $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/floorplan_lane.tcl $(TCL)/taps.tcl $(TCL)/pdn_lane.tcl
+
+lane-scan: lane-floorplan
+	@$(STAGE) $(LANE)/2_scan.odb "$(call openroad_stage,dps_lane,scan_stage.tcl,2_scan,INPUT=2_floorplan.odb OUTPUT=2_scan.odb)" \
+	    $(LANE)/2_floorplan.odb $(LANE_SETTINGS) $(TCL)/scan_stage.tcl $(TCL)/scan.tcl
+
+lane-place: lane-scan
+	@$(STAGE) $(LANE)/3_global_place.odb "$(call openroad_stage,dps_lane,global_place.tcl,3_global_place,INPUT=2_scan.odb OUTPUT=3_global_place.odb SDC=$(LANE_SDC))" \
+	    $(LANE)/2_scan.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/global_place.tcl
+	@$(STAGE) $(LANE)/3_stitch.odb "$(call openroad_stage,dps_lane,stitch_stage.tcl,3_stitch,INPUT=3_global_place.odb OUTPUT=3_stitch.odb)" \
+	    $(LANE)/3_global_place.odb $(LANE_SETTINGS) $(TCL)/stitch_stage.tcl $(TCL)/stitch.tcl
+	@$(STAGE) $(LANE)/3_place.odb "$(call openroad_stage,dps_lane,place.tcl,3_place,INPUT=3_stitch.odb OUTPUT=3_place.odb SDC=$(LANE_SDC))" \
+	    $(LANE)/3_stitch.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/place.tcl
+
+lane-abstract: lane-place
+	@for corner in SS TT FF; do \
+	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,INPUT=3_place.odb CORNER=$$corner SDC=$(LANE_SDC))" \
+	        $(LANE)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl || exit 1; \
+	done
+
+lane-check: lane-place
+	cd $(LANE) && LEVEL=dps_lane DB=3_place.odb openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+TOP = $(BUILD_DIR)/horcajo_dps
+TOP_SDC = $(PROJECT_DIR)/constraints/horcajo_dps.func.sdc
+TOP_SETTINGS = $(FLOW_DIR)/horcajo_dps/settings.tcl $(TCL)/libs.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(LANE)/dps_lane_SS.lib
+TOP_ENV = MACRO_LIBS='$(TOP_MACRO_LIBS)'
+
+.PHONY: top-synth top-floorplan top-scan top-place top-check
+top-synth:
+	@mkdir -p $(TOP)/logs
+	@$(STAGE) $(TOP)/1_synth.v "$(call orfs_synth,horcajo_dps) clean_synth $(call orfs_results,horcajo_dps)/1_2_yosys.v > $(TOP)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }; \
+	    cp $(call orfs_results,horcajo_dps)/1_2_yosys.v $(TOP)/1_synth.v" \
+	    $(RTL) $(FLOW_DIR)/horcajo_dps/config.mk $(TOP_SDC)
+
+top-floorplan: top-synth lane-abstract
+	@$(STAGE) $(TOP)/2_floorplan.odb "$(call openroad_stage,horcajo_dps,floorplan_top.tcl,2_floorplan,$(TOP_ENV) LANE_LEF=$(LANE)/dps_lane.lef NETLIST=1_synth.v OUTPUT=2_floorplan.odb)" \
+	    $(TOP)/1_synth.v $(LANE)/dps_lane.lef $(TOP_MACRO_LIBS) $(TOP_SDC) $(TOP_SETTINGS) $(TCL)/floorplan_top.tcl $(TCL)/taps.tcl $(TCL)/pdn_top.tcl
+
+top-scan: top-floorplan
+	@$(STAGE) $(TOP)/2_scan.odb "$(call openroad_stage,horcajo_dps,scan_stage.tcl,2_scan,INPUT=2_floorplan.odb OUTPUT=2_scan.odb)" \
+	    $(TOP)/2_floorplan.odb $(TOP_SETTINGS) $(TCL)/scan_stage.tcl $(TCL)/scan.tcl
+
+top-place: top-scan
+	@$(STAGE) $(TOP)/3_global_place.odb "$(call openroad_stage,horcajo_dps,global_place.tcl,3_global_place,$(TOP_ENV) INPUT=2_scan.odb OUTPUT=3_global_place.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/2_scan.odb $(TOP_MACRO_LIBS) $(TOP_SDC) $(TOP_SETTINGS) $(TCL)/global_place.tcl
+	@$(STAGE) $(TOP)/3_stitch.odb "$(call openroad_stage,horcajo_dps,stitch_stage.tcl,3_stitch,INPUT=3_global_place.odb OUTPUT=3_stitch.odb)" \
+	    $(TOP)/3_global_place.odb $(TOP_SETTINGS) $(TCL)/stitch_stage.tcl $(TCL)/stitch.tcl
+	@$(STAGE) $(TOP)/3_place.odb "$(call openroad_stage,horcajo_dps,place.tcl,3_place,$(TOP_ENV) INPUT=3_stitch.odb OUTPUT=3_place.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/3_stitch.odb $(TOP_MACRO_LIBS) $(TOP_SDC) $(TOP_SETTINGS) $(TCL)/place.tcl
+
+top-check: top-place
+	cd $(TOP) && LEVEL=horcajo_dps DB=3_place.odb openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# FLOORPLAN CHECK ON A BAD INPUT
+# The check must fail on a lane whose lane_data[0] pin sits on the north edge.
+.PHONY: lane-check-bad
+lane-check-bad: lane-place
+	cd $(LANE) && DB=3_place.odb OUT=bad_pin.odb openroad -exit -no_init -no_splash $(PROJECT_DIR)/tests/faults/move_lane_pin.tcl > logs/bad_pin.log 2>&1
+	cd $(LANE) && if LEVEL=dps_lane DB=bad_pin.odb openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl > logs/check_bad.log 2>&1; \
+	    then echo "floorplan check passed a lane with a misplaced pin"; exit 1; fi
+	grep -q "pins off their edge" $(LANE)/logs/check_bad.log
+	@echo "floorplan check failed on the misplaced pin, as it must"

@@ -1,0 +1,55 @@
+# FLOORPLAN
+# From south to north: strip, partition row, band, bank row, north margin.
+set top_channel 10.0                 ;# between partitions
+set top_edge 1.0                     ;# west and east of the partition row
+set top_strip 10.0                   ;# south of the partition row
+set top_band 10.0                    ;# between the partition row and the bank row
+set top_north_margin 4.0             ;# above the bank row
+set core_margin_x 0.216              ;# keeps the M1 and M2 rails off the die edge
+set core_margin_y 0.54
+set partition_master dps_lane
+set bank_macro fakeram_256x128
+set table_macro fakeram7_64x256
+set table_gap 1.782                  ;# from the west bank's edge, 33 sites
+set macro_orients {{dps_lane R0} {fakeram_256x128 MY} {fakeram7_64x256 MY}}
+set macro_count 17
+set macro_halo 2.0                   ;# rows are cut this far from every macro
+set partition_gap_limit 12.0
+set entry_cells {u_clock_entry/u_*clock_mux/* u_clock_entry/u_*reset_sync/*}
+set entry_region 30.0                ;# um square at the northeast corner
+
+# PINS
+# Lane ports under their own partition, AHB-Lite on the east edge, the stream,
+# scan and the clock entry on the north edge with the entry at its east end.
+set pin_edge_rules {
+    {rx_clk* south} {rx_rst_n* south} {lane* south}
+    {ahb_* east} {hclk east} {hresetn east} {irq east}
+    {* north}
+}
+set pin_layers {south M5 north M5 east M4}
+set pin_spacing_tracks 2
+set entry_pins {core_clk scan_clk core_rst_n test_mode scan_en}
+set entry_span 20.0                  ;# um of the north edge at the northeast corner
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER
+set power_pin_layer M9
+
+# SCAN
+set scan_chain_count 8
+set partition_chain_count 4
+set scan_flop_master SDFHx1_ASAP7_75t
+set lockup_master DLLx1_ASAP7_75t
+set scan_lockup_flavour L
+set sync_first_stage {*sync*/stage1$*}
+set scan_band 5.4                    ;# um, height of one serpentine band
+set scan_tree_ignore {test_mode}     ;# clock mux select, not a clock source
+
+# PLACEMENT
+set place_density 0.50
+set min_routing_layer M2
+set max_wire_length 150              ;# um, for repair_design
+set max_routing_layer M7

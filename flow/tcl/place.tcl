@@ -1,0 +1,39 @@
+source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
+source $::env(PROJECT_DIR)/flow/tcl/libs.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+# Leave the scan enable free, so that its net is buffered like any other and
+# the shift paths are seen by the repairs.
+unset_case_analysis [get_ports scan_en]
+set_thread_count $::env(NUM_CORES)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $::env(DONT_USE)
+
+# REPAIR
+estimate_parasitics -placement
+# A macro's output pin has no capacitance limit in its view, so long wires
+# from the partitions are buffered by length as well as by slew.
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+# Functional mode as sign-off reads it, with the scan enable held low again
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUTPUT)

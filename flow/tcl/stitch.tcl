@@ -1,0 +1,176 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# FLOPS BY CLOCK TREE
+# Flops are grouped by the ports behind their clock net, traced back through
+# clock gates (their clock input only), muxes and buffers. Each tree is kept
+# together on the chains, so a chain changes tree at most twice.
+proc clock_sources {net depth} {
+    set sources {}
+    foreach bterm [$net getBTerms] { lappend sources [$bterm getName] }
+    if {$depth == 0} { return $sources }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$input getMTerm] getName] ne "CLK"} continue
+            lappend sources {*}[clock_sources [$input getNet] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $sources]
+}
+
+set flops_by_tree {}
+set tree_of_net {}
+foreach inst [$block getInsts] {
+    if {![string match ${scan_flop_master}_* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set key [$clock_net getName]
+    if {![dict exists $tree_of_net $key]} {
+        set sources {}
+        foreach name [clock_sources $clock_net 8] {
+            if {$name ni $scan_tree_ignore} { lappend sources $name }
+        }
+        dict set tree_of_net $key $sources
+    }
+    dict lappend flops_by_tree [dict get $tree_of_net $key] $inst
+}
+
+# ORDER
+# Serpentine over horizontal bands.
+proc band_order {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }
+    return $ordered
+}
+set sized {}
+foreach tree [dict keys $flops_by_tree] {
+    lappend sized [list [llength [dict get $flops_by_tree $tree]] $tree]
+}
+set trees {}
+foreach item [lsort -integer -decreasing -index 0 $sized] { lappend trees [lindex $item 1] }
+set ordered {}
+set tree_of_flop {}
+foreach tree $trees {
+    set ordered_tree {}
+    foreach inst [band_order [dict get $flops_by_tree $tree] [expr {round($scan_band * $dbu)}]] {
+        lappend ordered_tree $inst
+        dict set tree_of_flop [$inst getName] $tree
+    }
+    dict set flops_by_tree $tree $ordered_tree
+    puts "SCAN tree {$tree}: [llength $ordered_tree] flops"
+}
+
+# The smaller trees go into the middle of the middle chain, between two
+# stretches of the largest tree. The scan ports then meet only flops of the
+# largest tree, which in the lane is the core_clk tree that times them.
+set main [dict get $flops_by_tree [lindex $trees 0]]
+set others {}
+foreach tree [lrange $trees 1 end] { lappend others {*}[dict get $flops_by_tree $tree] }
+set total [expr {[llength $main] + [llength $others]}]
+set chain_length [expr {$total / $scan_chain_count}]
+set split [expr {max(0, ($scan_chain_count / 2) * $chain_length + ($chain_length - [llength $others]) / 2)}]
+set ordered [concat [lrange $main 0 [expr {$split - 1}]] $others [lrange $main $split end]]
+
+# CHAINS
+# Partitions by position, lane 0 westmost, one to each top chain.
+set partitions {}
+if {$partition_master ne ""} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} { lappend placed [list [lindex [$inst getLocation] 0] $inst] }
+    }
+    foreach item [lsort -integer -index 0 $placed] { lappend partitions [lindex $item 1] }
+    if {[llength $partitions] != $scan_chain_count} { error "SCAN [llength $partitions] partitions for $scan_chain_count chains" }
+}
+proc chain_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+}
+
+# Where a chain changes tree, a lockup latch clocked by the launching flop's
+# clock, and open while it is low, gives the next stage half a cycle.
+proc add_lockup {data_net launch near} {
+    global block db lockup_master scan_lockup_flavour lockups
+    set latch [odb::dbInst_create $block [$db findMaster ${lockup_master}_$scan_lockup_flavour] "scan_lockup_$lockups"]
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set net [chain_net $block "scan_lockup_net_$lockups"]
+    [$latch findITerm Q] connect $net
+    $latch setLocation {*}[$near getLocation]
+    $latch setPlacementStatus PLACED
+    incr lockups
+    return $net
+}
+
+set lockups 0
+set chain_lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set first [expr {$chain * $total / $scan_chain_count}]
+    set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
+    set members [lrange $ordered $first $last]
+    lappend chain_lengths [llength $members]
+
+    # Scan input port
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set previous_net [$in_term getNet]
+    if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_term connect $previous_net
+    }
+    set previous ""
+
+    foreach inst $members {
+        set si [$inst findITerm SI]
+        if {$previous ne "" && [dict get $tree_of_flop [$previous getName]] ne [dict get $tree_of_flop [$inst getName]]} {
+            set previous_net [add_lockup $previous_net $previous $inst]
+        }
+        $si connect $previous_net
+        set qn [$inst findITerm QN]
+        set previous_net [$qn getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [chain_net $block "scan_chain_net_[$inst getName]"]
+            $qn connect $previous_net
+        }
+        set previous $inst
+    }
+
+    # At the top, the chain then runs through the chains of its own partition.
+    # A lockup latch ahead of each partition gives the partition's tree half a
+    # cycle, because its insertion differs from the top's local tree.
+    if {$partition_master ne ""} {
+        set part [lindex $partitions $chain]
+        set previous_net [add_lockup $previous_net $previous $previous]
+        for {set inner 0} {$inner < $partition_chain_count} {incr inner} {
+            set in_pin [$part findITerm "scan_in\[$inner\]"]
+            $in_pin disconnect
+            $in_pin connect $previous_net
+            set out_pin [$part findITerm "scan_out\[$inner\]"]
+            set previous_net [$out_pin getNet]
+            if {$previous_net eq "NULL"} {
+                set previous_net [chain_net $block "scan_[$part getName]_out_$inner"]
+                $out_pin connect $previous_net
+            }
+        }
+    }
+
+    # Scan output port, taken off its tie cell
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$out_term getNet]
+    $out_term disconnect
+    $out_term connect $previous_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+        foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $tie_net
+    }
+}
+puts "SCAN chains $chain_lengths, $lockups lockup latches"
