@@ -197,11 +197,20 @@ For A_p = 4,997 um2 this is H_p = 80.8 um and W_p = 61.8 um. We round to 300
 rows of 0.270 um (81.0 um) and 1,148 sites of 0.054 um (62.0 um), which gives
 57.7% utilization and a die of 568 x 189 um (107,350 um2, 3.0:1).
 
-The figures are recomputed from the first synthesis by putting its cell area
-into A_p. The area must be taken after the scan swap, since SDFHx1 (0.365 um2)
-is larger than DFFHQNx1 (0.292 um2). For 4,500 registers per partition the
-swap adds about 330 um2, which would give about 64 x 87 um partitions and a die
-of about 585 x 195 um.
+The first synthesis (run lane-place-1 in runs/) gave 25,216 cells for
+dps_lane with three multipliers, the fewest that the solver allows, so
+NUM_MULTIPLIERS stays at 3, the setting nearest to 21,000 cells. The
+placed cell area after the scan swap is 3,963 um2, which is the A_p that the
+flow uses:
+
+::
+
+   A_p = 3,963 / 0.58 = 6,833 um2
+   H_p = (-252 + sqrt(63,504 + 96 x 6,833)) / 6 = 99.4 um,  W_p = 68.7 um
+
+The flow rounds this to a core of 68.688 x 99.36 um inside a partition of
+69.12 x 100.44 um (58.1% utilization), and to a die of 625.1 x 208.4 um (3.0:1).
+The flow places every instance by these formulas, as the table below gives.
 
 Placement
 ~~~~~~~~~
@@ -209,9 +218,9 @@ Placement
 ============= ============ ========================= ===================
 instance      orientation  lower left (um)           size (um)
 ============= ============ ========================= ===================
-u_laneN       R0           (1 + 72N, 10)             62.0 x 81.0
-u_bankN       MY           (1 + 72N, 101)            16.72 x 84.0
-u_coef        MY           (235.5, 138.2)            33.25 x 46.8
+u_laneN       R0           (1 + 79.12N, 10)          69.12 x 100.44
+u_bankN       MY           (1 + 79.12N, 120.44)      16.72 x 84.0
+u_coef        MY           east of u_bank3           33.25 x 46.8
 ============= ============ ========================= ===================
 
 Positions are snapped to the row and site grid. Lane 0 is westmost.
@@ -246,7 +255,7 @@ seq_*, res_*, clock, reset, scan, test_mode  110   10.6 um
 ============================================ ===== ===============
 
 The pins use M5 at one pin per two tracks (0.096 um). The north edge is then
-59.9 of 62.0 um full, so no port can be added there without moving a group to
+59.9 of 69.1 um full, so no port can be added there without moving a group to
 another edge. The groups are placed west to east as bank, control, then
 coefficients, so the coefficient cluster lies under the gap between its own
 bank and the next, where the coefficient bus comes down.
