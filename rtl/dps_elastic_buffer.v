@@ -171,4 +171,18 @@ module dps_elastic_buffer (
             read_entry <= storage[read_pointer[2:0]];
     end
 
+    // GRAY STEP CHECK
+    // While the read side uses the write pointer, it must never see more than
+    // one bit change between two samples, resets of either side included.
+    reg [3:0] write_pointer_last;
+    reg       read_running_last;
+    wire [3:0] write_pointer_change = write_pointer_at_read ^ write_pointer_last;
+
+    always @(posedge read_clk) begin
+        write_pointer_last <= write_pointer_at_read;
+        read_running_last <= read_running;
+    end
+
+    always @(posedge read_clk) if (read_running && read_running_last) assert ((write_pointer_change & (write_pointer_change - 4'd1)) == 4'd0);
+
 endmodule
