@@ -19,3 +19,4 @@ Records:
 - lane-place-1.rst: first synthesis and placement of dps_lane
 - top-place-1.rst: first synthesis and placement of horcajo_dps
 - mutants-1.rst: first mutant runs at both levels
+- assertions-1.rst: the design's own assertions seen to fire
