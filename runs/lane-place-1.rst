@@ -36,3 +36,9 @@ Not run: clock tree, hold repair, routing, extraction, the fast corner, IR
 drop.
 
 .. image:: dps_lane_place.png
+
+The place stage now stops on an unconstrained endpoint or an open supply pin,
+after check_placement. With the output delays taken out of a copy of the
+lane's SDC it stopped as it must (``Error: place.tcl, 46 CHECK unconstrained
+endpoints``, exit 1). A constraint that matches nothing is caught by
+``signoff run --early`` right after the stage in CI.

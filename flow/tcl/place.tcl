@@ -36,4 +36,24 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# CHECKS
+# An unconstrained endpoint, a cell with an open supply pin or an illegal
+# placement stops the flow here.
+sta::with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "CHECK unconstrained endpoints"
+}
+
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} { error "CHECK $open_supplies supply pins unconnected" }
+
 write_db $::env(OUTPUT)
