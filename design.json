@@ -159,7 +159,8 @@
    "+test=gap_abort",
    "+test=reset_sweep",
    "+test=skew_ppm +seed=2",
-   "+test=reset_sweep +seed=2"
+   "+test=reset_sweep +seed=2",
+   "+test=test_mode"
   ],
   "timescale": "1ns/1ps"
  },

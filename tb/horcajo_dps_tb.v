@@ -67,6 +67,8 @@ real scan_period;
 real watchdog_ns;
 reg failed = 1'b0;
 reg clocks_ready = 1'b0;
+reg common_clock = 1'b0;   // every clock is a copy of scan_clk
+reg test_mode = 1'b0;
 reg monitor_on = 1'b0;
 
 // DUT PORTS
@@ -104,7 +106,7 @@ horcajo_dps dut (
   .core_clk      (core_clk),
   .core_rst_n    (core_rst_n),
   .scan_clk      (scan_clk),
-  .test_mode     (1'b0),
+  .test_mode     (test_mode),
   .scan_en       (1'b0),
   .scan_in       (8'd0),
   .scan_out      (scan_out),
@@ -187,7 +189,7 @@ endtask
 initial begin
   core_clk = 1'b0;
   wait (clocks_ready);
-  forever begin
+  while (!common_clock) begin
     #(core_period / 2.0);
     core_clk = ~core_clk;
   end
@@ -197,9 +199,16 @@ initial begin
   hclk = 1'b0;
   wait (clocks_ready);
   #(0.7);
-  forever begin
+  while (!common_clock) begin
     #(hclk_period / 2.0);
     hclk = ~hclk;
+  end
+end
+
+always @(scan_clk) begin
+  if (common_clock) begin
+    core_clk = scan_clk;
+    hclk = scan_clk;
   end
 end
 
@@ -271,6 +280,11 @@ generate
       control = 1'b1;
       wait (clocks_ready);
       next_edge = rx_phase[lane_index];
+      if (common_clock)
+        forever begin
+          @(scan_clk);
+          clock = scan_clk;
+        end
       forever begin
         if (!rx_run[lane_index] && !clock) begin
           wait (rx_run[lane_index]);
@@ -354,7 +368,6 @@ integer packet_entry [0:SLOTS-1];
 integer position_gap [0:POSITIONS-1];
 integer packet_gap;
 integer expected_crc_errors;
-integer expected_behind;
 
 function integer word_index;
   input integer frame, subframe, lane_number, pixel;
@@ -585,15 +598,10 @@ task build_streams;
     build_go = 1'b1;
     wait (!build_go);
     expected_crc_errors = 0;
-    expected_behind = 0;
     for (i = 0; i < SLOTS; i = i + 1)
       case (packet_mode[i])
         PACKET_BAD_CRC, PACKET_BAD_DATA, PACKET_BAD_CONTROL, PACKET_SHORT, PACKET_LONG, PACKET_SOP_INSIDE:
           expected_crc_errors = expected_crc_errors + 1;
-        PACKET_REPEAT, PACKET_SWAP_SECOND:
-          expected_behind = expected_behind + 1;
-        PACKET_SWAP_FIRST:
-          expected_behind = expected_behind + 7;
         default: ;
       endcase
   end
@@ -813,6 +821,10 @@ function [255:0] bench_coefficients;
         value = 0;
         if (row == 0 && gate == 0)
           value = 256 - 8 * variant;
+        if (row == 0 && gate == 7)
+          value = -1 - variant;
+        if (row == 1 && gate == 7)
+          value = -6;
         if (row == 1 && gate == 1)
           value = 256;
         if (row == 2 && gate == 2)
@@ -887,6 +899,7 @@ task take_beat;
             $display("reference %h, case file %h at frame %0d pixel %0d", expected_frame[raster],
                      case_expected[mon_frame * PIXELS + raster], mon_frame, raster);
             fail("bench reference disagrees with the case file");
+            raster = PIXELS;
           end
       end
       mon_in_frame = 1'b1;
@@ -942,6 +955,8 @@ always @(negedge core_clk) begin
       mon_in_frame = 1'b0;
       mon_frame = next_expected(mon_frame + 1);
     end
+    if (scan_out != 8'd0)
+      fail("scan_out not zero in functional mode");
     if (previous_stall && core_rst_n &&
         (!m_axis_tvalid || m_axis_tdata != previous_data ||
          m_axis_tuser != previous_user || m_axis_tlast != previous_last))
@@ -1463,8 +1478,9 @@ task reset_all;
     hresetn = 1'b0;
     rx_rst_n = 8'h00;
     clocks_ready = 1'b1;
-    #(100.0);
+    #(100.0 * core_period);
     release_core_reset;
+    monitor_on = 1'b1;
     @(posedge hclk);
     #(AHB_DRIVE);
     hresetn = 1'b1;
@@ -1473,7 +1489,6 @@ task reset_all;
       #(2.0);
       rx_rst_n[n] = 1'b1;
     end
-    monitor_on = 1'b1;
   end
 endtask
 
@@ -1686,7 +1701,7 @@ task run_errors;
     end
     for (n = 0; n < 8; n = n + 1)
       tx_skew[n] = $urandom % 4;
-    // Frame 0: format and CRC faults, each in its own lane
+    // Frame 0: format and CRC faults in their own lanes, and lost packets
     set_mode(0, 0, 2, 1, PACKET_BAD_CRC);
     set_mode(0, 0, 4, 2, PACKET_LOST);
     set_mode(0, 1, 1, 3, PACKET_BAD_DATA);
@@ -1696,6 +1711,7 @@ task run_errors;
     set_mode(0, 0, 1, 7, PACKET_LONG);
     set_mode(0, 0, 3, 0, PACKET_SKIPS);
     set_mode(0, 1, 7, 0, PACKET_SKIPS);
+    set_mode(0, 1, 4, 0, PACKET_LOST);
     // Frame 1: a repeat and a swap, late in the frame
     set_mode(1, 1, 3, 1, PACKET_GOOD);
     set_mode(1, 1, 4, 1, PACKET_REPEAT);
@@ -1713,13 +1729,13 @@ task run_errors;
     start_lanes(100.0);
     wait (mon_frame >= 1);
     check_counter(ADDR_CRC_ERRORS, 6, 6);
-    check_counter(ADDR_FILL_PACKETS, 6, 6);
+    check_counter(ADDR_FILL_PACKETS, 7, 7);
     check_irq(4'b0011, 4'b1111);
     ahb_write(ADDR_IRQ_STATUS, 32'h3);
     wait_frames;
-    // A discarded repeat or late packet may or may not count as a CRC error
-    check_counter(ADDR_CRC_ERRORS, expected_crc_errors, expected_crc_errors + expected_behind);
-    check_counter(ADDR_FILL_PACKETS, 15, 15);
+    // Packets discarded for being behind are not counted
+    check_counter(ADDR_CRC_ERRORS, expected_crc_errors, expected_crc_errors);
+    check_counter(ADDR_FILL_PACKETS, 16, 16);
     check_counter(ADDR_OVERFLOWS, 0, 0);
     check_counter(ADDR_ABORTED_FRAMES, 0, 0);
     check_counter(ADDR_FRAME_COUNT, 3, 3);
@@ -2215,6 +2231,32 @@ task run_reset_sweep;
   end
 endtask
 
+// RUN: TEST MODE WITH SCAN ENABLE LOW
+// scan_clk drives every tree, and the bench makes all clocks copies of it. A
+// lane word then comes every core cycle, so each packet slot is padded to 274
+// words to keep to one packet per 33 accumulate slots.
+task run_test_mode;
+  integer f;
+  begin
+    plan_clear;
+    lanes_nominal;
+    packet_gap = 240;
+    for (f = 0; f < 2; f = f + 1) begin
+      plan_frame(6 + f, 1, FATE_FULL);
+      words_random(f);
+    end
+    build_streams;
+    bench_table(2);
+    reset_all;
+    configure(0, 8, 4'b0001);
+    start_lanes(100.0);
+    wait_frames;
+    check_clean_counters;
+    check_counter(ADDR_FRAME_COUNT, 2, 2);
+    check_irq(4'b0001, 4'b1111);
+  end
+endtask
+
 // MAIN
 initial begin : main
   integer n;
@@ -2264,6 +2306,13 @@ initial begin : main
   hclk_period = 4.0;
   scan_period = 10.0;
   watchdog_ns = 60000.0;
+  if (test_name == "test_mode") begin
+    common_clock = 1'b1;
+    test_mode = 1'b1;
+    core_period = scan_period;
+    hclk_period = scan_period;
+    watchdog_ns = 160000.0;
+  end
 
   if (test_name == "workload")
     run_workload;
@@ -2283,6 +2332,8 @@ initial begin : main
     run_gap_abort;
   else if (test_name == "reset_sweep")
     run_reset_sweep;
+  else if (test_name == "test_mode")
+    run_test_mode;
   else
     fail("unknown test");
   $display("%0d frames checked", frames_checked);

@@ -1,0 +1,590 @@
+`timescale 1ns/1ps
+
+module dps_lane_tb;
+
+// RUN SETTINGS
+reg [8*16-1:0] test_name;
+integer seed;
+integer first_draw;
+real core_period;
+integer passes;
+reg failed = 1'b0;
+reg clocks_ready = 1'b0;
+
+// DUT PORTS
+reg core_clk = 1'b0;
+reg core_rst_n = 1'b0;
+reg rx_clk = 1'b0;
+reg rx_rst_n = 1'b0;
+reg [31:0] lane_data = 32'd0;
+reg lane_ctrl = 1'b1;
+reg seq_slot = 1'b0;
+reg seq_rel = 1'b0;
+reg [17:0] seq_pos = 18'd0;
+reg seq_sync = 1'b1;
+reg seq_acc = 1'b0;
+reg seq_first = 1'b0;
+reg [7:0] seq_acc_addr = 8'd0;
+reg seq_sol = 1'b0;
+reg [7:0] seq_sol_addr = 8'd0;
+reg [127:0] bank_rdata = 128'd0;
+reg [239:0] coef_data = 240'd0;
+reg coef_valid = 1'b0;
+reg res_pop = 1'b0;
+wire [3:0] scan_out;
+wire seq_have;
+wire [3:0] seq_head_tag;
+wire [2:0] seq_event;
+wire [7:0] bank_addr;
+wire bank_ce;
+wire bank_we;
+wire [127:0] bank_wdata;
+wire [5:0] coef_bin;
+wire coef_req;
+wire [47:0] res_data;
+wire res_valid;
+
+dps_lane dut (
+  .rx_clk       (rx_clk),
+  .rx_rst_n     (rx_rst_n),
+  .lane_data    (lane_data),
+  .lane_ctrl    (lane_ctrl),
+  .core_clk     (core_clk),
+  .core_rst_n   (core_rst_n),
+  .test_mode    (1'b0),
+  .scan_en      (1'b0),
+  .scan_in      (4'd0),
+  .scan_out     (scan_out),
+  .seq_slot     (seq_slot),
+  .seq_rel      (seq_rel),
+  .seq_pos      (seq_pos),
+  .seq_sync     (seq_sync),
+  .seq_acc      (seq_acc),
+  .seq_first    (seq_first),
+  .seq_acc_addr (seq_acc_addr),
+  .seq_sol      (seq_sol),
+  .seq_sol_addr (seq_sol_addr),
+  .seq_have     (seq_have),
+  .seq_head_tag (seq_head_tag),
+  .seq_event    (seq_event),
+  .bank_addr    (bank_addr),
+  .bank_ce      (bank_ce),
+  .bank_we      (bank_we),
+  .bank_wdata   (bank_wdata),
+  .bank_rdata   (bank_rdata),
+  .coef_bin     (coef_bin),
+  .coef_req     (coef_req),
+  .coef_data    (coef_data),
+  .coef_valid   (coef_valid),
+  .res_data     (res_data),
+  .res_valid    (res_valid),
+  .res_pop      (res_pop)
+);
+
+// FAILURE AND PASS
+task fail;
+  input [8*64-1:0] reason;
+  begin
+    if (!failed)
+      $display("BENCH FAIL %0s (test %0s, %0t ps)", reason, test_name, $time);
+    failed = 1'b1;
+    $finish;
+  end
+endtask
+
+// CLOCKS
+initial begin
+  wait (clocks_ready);
+  forever begin
+    #(core_period / 2.0);
+    core_clk = ~core_clk;
+  end
+end
+
+initial begin
+  wait (clocks_ready);
+  #(0.35);
+  forever begin
+    #(5.0);
+    rx_clk = ~rx_clk;
+  end
+end
+
+integer core_cycle = 0;
+always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+// REFERENCE
+reg [127:0] bank [0:255];
+reg [255:0] table_word [0:63];
+
+function [5:0] pixel_bin;
+  input [127:0] counts;
+  integer g, ambient, gray_gate, half;
+  reg [5:0] gray;
+  begin
+    ambient = counts[127:112];
+    half = counts[111:96] - ambient;
+    if (half < 0)
+      half = 0;
+    half = half / 2;
+    for (g = 0; g < 6; g = g + 1) begin
+      gray_gate = counts[16*g +: 16] - ambient;
+      if (gray_gate < 0)
+        gray_gate = 0;
+      gray[g] = gray_gate > half;
+    end
+    pixel_bin[5] = gray[5];
+    for (g = 4; g >= 0; g = g - 1)
+      pixel_bin[g] = pixel_bin[g+1] ^ gray[g];
+  end
+endfunction
+
+function [47:0] solve_pixel;
+  input [127:0] counts;
+  integer g;
+  reg [5:0] bin;
+  reg [255:0] coefficients;
+  reg signed [9:0] c;
+  reg signed [63:0] x0, x1, x2, n, fraction, amplitude, background;
+  reg [7:0] f;
+  begin
+    bin = pixel_bin(counts);
+    coefficients = table_word[bin];
+    x0 = 0;
+    x1 = 0;
+    x2 = 0;
+    for (g = 0; g < 8; g = g + 1) begin
+      n = {48'd0, counts[16*g +: 16]};
+      c = coefficients[10*g +: 10];
+      x0 = x0 + c * n;
+      c = coefficients[10*(8+g) +: 10];
+      x1 = x1 + c * n;
+      c = coefficients[10*(16+g) +: 10];
+      x2 = x2 + c * n;
+    end
+    if (x2 <= 0 || x0 <= 0)
+      f = 8'd0;
+    else if (x2 >= x0)
+      f = 8'd255;
+    else begin
+      fraction = (x2 * 256) / x0;
+      f = fraction[7:0];
+    end
+    amplitude = x0 >>> 8;
+    if (amplitude < 0)
+      amplitude = 0;
+    if (amplitude > 65535)
+      amplitude = 65535;
+    background = x1 >>> 8;
+    if (background < 0)
+      background = 0;
+    if (background > 65535)
+      background = 65535;
+    solve_pixel = {1'b0, x0 > 0, background[15:0], amplitude[15:0], bin, f};
+  end
+endfunction
+
+// STIMULUS PATTERNS
+function [9:0] random_coefficient;
+  input integer style;
+  integer pick;
+  begin
+    pick = $urandom % 8;
+    if (style == 0 || pick < 4)
+      random_coefficient = $urandom;
+    else if (pick == 4)
+      random_coefficient = 10'h200;
+    else if (pick == 5)
+      random_coefficient = 10'h1FF;
+    else if (pick == 6)
+      random_coefficient = 10'h3FF;
+    else
+      random_coefficient = $urandom % 4;
+  end
+endfunction
+
+task random_table;
+  input integer style;
+  integer bin, k;
+  reg [9:0] c;
+  begin
+    for (bin = 0; bin < 64; bin = bin + 1) begin
+      table_word[bin] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      for (k = 0; k < 24; k = k + 1) begin
+        c = random_coefficient(style);
+        table_word[bin][10*k +: 10] = c;
+      end
+    end
+  end
+endtask
+
+// Rows 0 and 2 scaled by one factor per bin, so X_2 / X_0 = n1 / n0
+task ratio_table;
+  integer bin, k, scale;
+  reg [9:0] c;
+  begin
+    for (bin = 0; bin < 64; bin = bin + 1) begin
+      table_word[bin] = 256'd0;
+      scale = (bin % 4 == 0) ? 511 : 1 + $urandom % 511;
+      c = scale;
+      table_word[bin][10*0 +: 10] = c;
+      table_word[bin][10*17 +: 10] = c;
+      for (k = 8; k < 16; k = k + 1) begin
+        c = random_coefficient(1);
+        table_word[bin][10*k +: 10] = c;
+      end
+    end
+  end
+endtask
+
+// Rows 0 and 2 differ in one gate by one, so X_2 lies within one count of
+// X_0, and large counts take X_0 up to the top of its range
+task near_table;
+  integer bin, g, k;
+  reg [9:0] c;
+  begin
+    for (bin = 0; bin < 64; bin = bin + 1) begin
+      table_word[bin] = 256'd0;
+      k = $urandom % 8;
+      for (g = 0; g < 8; g = g + 1) begin
+        c = 300 + $urandom % 210;
+        table_word[bin][10*g +: 10] = c;
+        if (g == k)
+          c = (bin % 2 == 0) ? c + 1 : c - 1;
+        table_word[bin][10*(16+g) +: 10] = c;
+        c = random_coefficient(1);
+        table_word[bin][10*(8+g) +: 10] = c;
+      end
+    end
+  end
+endtask
+
+function [15:0] random_count;
+  input integer style;
+  begin
+    case (style)
+      0: random_count = $urandom;
+      1: random_count = $urandom % 30721;
+      2: random_count = 16'hFFFF - $urandom % 4;
+      default: random_count = $urandom % 64;
+    endcase
+  end
+endfunction
+
+task fill_bank;
+  input integer pass_number;
+  integer q, g, style, delta;
+  reg [127:0] counts;
+  begin
+    for (q = 0; q < 256; q = q + 1) begin
+      style = (pass_number + q) % 4;
+      for (g = 0; g < 8; g = g + 1)
+        counts[16*g +: 16] = random_count($urandom % 4 == 0 ? style : 0);
+      if (test_name == "near") begin
+        for (g = 0; g < 8; g = g + 1)
+          counts[16*g +: 16] = ($urandom % 4 == 0) ? $urandom % 4096 : 16'hFFFF - $urandom % 8192;
+      end
+      if (test_name == "ratio") begin
+        delta = $urandom % 7;
+        case (delta)
+          0: counts[31:16] = counts[15:0];
+          1: counts[31:16] = counts[15:0] - 1;
+          2: counts[31:16] = counts[15:0] + 1;
+          3: counts[31:16] = counts[15:0] >> ($urandom % 16);
+          4: counts[31:16] = 16'd1;
+          default: ;
+        endcase
+      end
+      bank[q] = counts;
+    end
+  end
+endtask
+
+// PIN SAMPLES
+// Lane outputs are sampled at the falling edge and used at the next rising edge
+reg sampled_ce = 1'b0;
+reg sampled_we = 1'b0;
+reg [7:0] sampled_addr = 8'd0;
+reg [127:0] sampled_wdata = 128'd0;
+reg sampled_req = 1'b0;
+reg [5:0] sampled_bin = 6'd0;
+
+always @(negedge core_clk) begin
+  sampled_ce = bank_ce;
+  sampled_we = bank_we;
+  sampled_addr = bank_addr;
+  sampled_wdata = bank_wdata;
+  sampled_req = coef_req && core_rst_n;
+  sampled_bin = coef_bin;
+end
+
+// BANK
+// Read data is on the pins in the cycle after the access and unknown in others
+always @(posedge core_clk) begin : bank_port
+  reg read;
+  reg [7:0] read_addr;
+  read = sampled_ce && !sampled_we;
+  read_addr = sampled_addr;
+  if (sampled_ce && sampled_we)
+    bank[sampled_addr] = sampled_wdata;
+  #(core_period * 0.2);
+  if (read)
+    bank_rdata = bank[read_addr];
+  else
+    bank_rdata = {$urandom, $urandom, $urandom, $urandom};
+end
+
+// COEFFICIENT TABLE
+// coef_valid and the bin's coefficients come in the second cycle after coef_req
+reg [1:0] request_delay = 2'b00;
+reg [5:0] request_bin [0:1];
+
+always @(posedge core_clk) begin : table_port
+  request_delay = {request_delay[0], sampled_req};
+  request_bin[1] = request_bin[0];
+  request_bin[0] = sampled_bin;
+  #(core_period * 0.2);
+  coef_valid = request_delay[1];
+  if (request_delay[1])
+    coef_data = table_word[request_bin[1]][239:0];
+  else
+    coef_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+end
+
+// SEQUENCER
+// Solve slots q = 0 to 255 per pass, held back while 8 results are outstanding
+reg [47:0] expected_result [0:4095];
+reg [5:0] expected_bin [0:4095];
+integer issued = 0;
+integer requested = 0;
+integer taken = 0;
+integer slot_phase = -1;
+integer pixel = 0;
+integer pass_index = 0;
+integer slots_held = 0;
+reg sequencer_on = 1'b0;
+reg solving = 1'b0;
+reg pass_gap = 1'b0;
+
+always @(posedge core_clk) begin : sequencer
+  #(core_period * 0.2);
+  if (!sequencer_on) begin
+    seq_slot = 1'b0;
+    seq_sol = 1'b0;
+    slot_phase = -1;
+  end else begin
+    slot_phase = (slot_phase + 1) % 8;
+    seq_slot = slot_phase == 0;
+    if (slot_phase == 0) begin
+      seq_sol_addr = $urandom;
+      seq_acc_addr = $urandom;
+      seq_first = $urandom;
+      seq_pos = $urandom;
+      seq_sol = 1'b0;
+      // The clear of the last pixel lands in the first slot of the next pass,
+      // so the bench refills its bank one slot later
+      if (pass_gap) begin
+        pass_gap = 1'b0;
+      end else if (solving && issued - taken < 8) begin
+        if (pixel == 0)
+          fill_bank(pass_index);
+        expected_result[issued % 4096] = solve_pixel(bank[pixel]);
+        expected_bin[issued % 4096] = pixel_bin(bank[pixel]);
+        seq_sol = 1'b1;
+        seq_sol_addr = pixel;
+        issued = issued + 1;
+        pixel = pixel + 1;
+        if (pixel == 256) begin
+          pixel = 0;
+          pass_gap = 1'b1;
+          pass_index = pass_index + 1;
+          if (pass_index == passes)
+            solving = 1'b0;
+        end
+      end else if (solving) begin
+        slots_held = slots_held + 1;
+      end
+    end
+  end
+end
+
+// PORT CHECKS
+// Phase 0 is the cycle after the strobe; solver read in phase 3, clear in phase 7
+integer strobe_age = 99;
+reg [7:0] slot_pixel [0:1];
+reg slot_solve [0:1];
+
+always @(negedge core_clk) begin : port_checks
+  if (clocks_ready && core_rst_n && sequencer_on) begin
+    if (scan_out != 4'd0)
+      fail("scan_out not zero in functional mode");
+    if (strobe_age == 8)
+      fail("bench slot strobe lost");
+    if (strobe_age == 3) begin
+      if (slot_solve[1] != bank_ce || (bank_ce && (bank_we || bank_addr != slot_pixel[1])))
+        fail("solver read not in phase 3");
+    end else if (strobe_age == 7) begin
+      if (slot_solve[1] != bank_ce || (bank_ce && (!bank_we || bank_addr != slot_pixel[1] || bank_wdata != 128'd0)))
+        fail("solver clear not in phase 7");
+    end else if (strobe_age < 8 && bank_ce) begin
+      fail("bank access outside the solver phases");
+    end
+    if (coef_req) begin
+      if (requested >= issued)
+        fail("coef_req without a solve");
+      else if (coef_bin != expected_bin[requested % 4096]) begin
+        $display("pixel %0d: coef_bin %0d, expected %0d", requested, coef_bin, expected_bin[requested % 4096]);
+        fail("bin decision");
+      end
+      requested = requested + 1;
+    end
+  end
+  if (seq_slot) begin
+    strobe_age = -1;
+    slot_pixel[0] = seq_sol_addr;
+    slot_solve[0] = seq_sol;
+  end
+  if (strobe_age == -1) begin
+    slot_pixel[1] = slot_pixel[0];
+    slot_solve[1] = slot_solve[0];
+  end
+  if (strobe_age < 99)
+    strobe_age = strobe_age + 1;
+end
+
+// Outputs idle while the core side is held in reset
+integer reset_cycles = 0;
+
+always @(negedge core_clk) begin : reset_checks
+  if (!clocks_ready || core_rst_n) begin
+    reset_cycles = 0;
+  end else begin
+    reset_cycles = reset_cycles + 1;
+    if (reset_cycles > 3 && (res_valid || coef_req || bank_ce || scan_out != 4'd0))
+      fail("lane output active during core reset");
+  end
+end
+
+// RESULT TAKER
+// One take per lane in at least 8 cycles, more when the run stalls the merge.
+// A taken result may stay on the pins for 3 cycles.
+integer take_wait = 0;
+integer since_take = 99;
+reg [47:0] held_data = 48'd0;
+reg held_valid = 1'b0;
+reg take = 1'b0;
+
+always @(negedge core_clk) begin : taker
+  take = 1'b0;
+  if (clocks_ready && core_rst_n && sequencer_on) begin
+    if (since_take > 3 && held_valid && (!res_valid || res_data != held_data))
+      fail("result changed before it was taken");
+    held_valid = res_valid;
+    held_data = res_data;
+    if (take_wait > 0)
+      take_wait = take_wait - 1;
+    if (since_take < 99)
+      since_take = since_take + 1;
+    if (res_valid && take_wait == 0 && since_take > 3) begin
+      if (taken >= issued)
+        fail("result without a solve");
+      if (res_data != expected_result[taken % 4096]) begin
+        $display("result %0d (pass %0d, pixel %0d): got %h expected %h", taken, taken / 256, taken % 256,
+                 res_data, expected_result[taken % 4096]);
+        fail("result word differs from the reference");
+      end
+      taken = taken + 1;
+      take = 1'b1;
+      since_take = 0;
+      take_wait = 8;
+      if (test_name == "stall" && $urandom % 8 == 0)
+        take_wait = 8 + $urandom % 64;
+    end
+  end else begin
+    held_valid = 1'b0;
+  end
+end
+
+always @(posedge core_clk) begin
+  #(core_period * 0.2);
+  res_pop = take;
+end
+
+// MAIN
+task core_reset;
+  input integer cycles;
+  begin
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.2);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+  end
+endtask
+
+initial begin : main
+  integer k;
+  test_name = "random";
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "random";
+  seed = 1;
+  if (!$value$plusargs("seed=%d", seed))
+    seed = 1;
+  first_draw = $urandom(seed);
+  core_period = 1.0;
+  if (!$value$plusargs("period_ns=%f", core_period))
+    core_period = 1.0;
+  passes = 8;
+
+  if (test_name == "random")
+    random_table(0);
+  else if (test_name == "edges")
+    random_table(1);
+  else if (test_name == "ratio")
+    ratio_table;
+  else if (test_name == "near")
+    near_table;
+  else if (test_name == "stall")
+    random_table(1);
+  else
+    fail("unknown test");
+
+  clocks_ready = 1'b1;
+  repeat (6) @(posedge rx_clk);
+  #(2.0);
+  rx_rst_n = 1'b1;
+  core_reset(40);
+  sequencer_on = 1'b1;
+  repeat (20) @(posedge core_clk);
+  solving = 1'b1;
+  wait (!solving && taken == issued);
+
+  // A core reset between passes, then one more pass
+  if (test_name == "stall") begin
+    sequencer_on = 1'b0;
+    core_reset(32);
+    sequencer_on = 1'b1;
+    passes = passes + 1;
+    solving = 1'b1;
+    wait (!solving && taken == issued);
+  end
+  repeat (64) @(posedge core_clk);
+  if (res_valid)
+    fail("result left over after the last pass");
+  if (requested != issued)
+    fail("coef_req count differs from the solve count");
+  $display("%0d results checked, %0d slots held back", taken, slots_held);
+  if (!failed) begin
+    $display("BENCH PASS");
+    $finish;
+  end
+end
+
+initial begin : watchdog
+  wait (clocks_ready);
+  #(200000.0 * core_period);
+  $display("watchdog: %0d issued, %0d taken", issued, taken);
+  fail("watchdog expired");
+end
+
+endmodule
