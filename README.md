@@ -34,7 +34,8 @@ database and on the typical-only SRAM views.
 | solve throughput | one pixel per 8-cycle slot | solve_cycles 2047 | signoff bench, commit ecd3e80 |
 | lane skew | 12 words, +/-300 ppm, nothing lost | lane_skew_words 12, lane_words_lost 0 | signoff bench, commit ecd3e80 |
 | coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | signoff bench, commit ecd3e80 |
-| mutants | 26 of 30, 14 of 20 control | open, see signoff/pending | mutants-1 |
+| mutants, horcajo_dps | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | mutants-1 |
+| mutants, dps_lane | 26 of 30, 14 of 20 control | 24 of 30 (open), 15 of 20 | mutants-1 |
 | clock insertion, skew, IR drop, DRC, LVS | see the plan | not run | \- |
 
 ## Closed and open
@@ -42,12 +43,14 @@ database and on the typical-only SRAM views.
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 (doc/design_review.rst), the Murphi models of the lane ordering rules, the
 Python reference model, the full RTL of both levels, the top-level testbench
-(eleven runs, all passing), constraints for both modes, and the flow through
+(twelve runs, all passing) and a lane-level bench, constraints for both modes, and the flow through
 placement at both levels with its floorplan check.
 
 Open: clock trees, routing, GDS, hand-off views and the full sign-off run; the
-mutant shortfall listed in signoff/pending; coverage; a skew run over 2,048
-subframes (too long for the testbench, not run).
+lane's mutant shortfall listed in signoff/pending; coverage; gate simulation,
+where the testbench's check that scan_out stays 0 will not hold once chains
+drive it; a skew run over 2,048 subframes (too long for the testbench, not
+run).
 
 ## Building and testing
 
