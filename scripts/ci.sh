@@ -37,8 +37,8 @@ verdict() {
 }
 
 step model_tests /usr/bin/python3 -m pytest -q model
-step lane_function verdict "$LOGS/lane_function.out" signoff run signoff/dps_lane.toml --only lock,design,bench,mutants
-step top_function verdict "$LOGS/top_function.out" signoff run signoff/horcajo_dps.toml --only lock,design,bench,mutants
+step lane_function verdict "$LOGS/lane_function.out" signoff run signoff/dps_lane.toml --only lock,design,bench,mutants,coverage
+step top_function verdict "$LOGS/top_function.out" signoff run signoff/horcajo_dps.toml --only lock,design,bench,mutants,coverage
 step lane_place make BUILD="$BUILD" lane-place
 step lane_early verdict "$LOGS/lane_early.out" signoff run signoff/dps_lane.toml --early "$BUILD/dps_lane/3_place.odb"
 step lane_floorplan make BUILD="$BUILD" lane-check

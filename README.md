@@ -36,6 +36,8 @@ database and on the typical-only SRAM views.
 | coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | signoff bench, commit ecd3e80 |
 | mutants, horcajo_dps | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | mutants-1 |
 | mutants, dps_lane | 26 of 30, 14 of 20 control | 24 of 30 (open), 15 of 20 | mutants-1 |
+| coverage, horcajo_dps | 90% of lines and branches | 96.3% lines, 95.4% branches | signoff coverage, commit 93b6c10 |
+| coverage, dps_lane | 90% of lines and branches | 94.4% lines, 93.8% branches (own bench alone) | signoff coverage, commit 93b6c10 |
 | clock insertion, skew, IR drop, DRC, LVS | see the plan | not run | \- |
 
 ## Closed and open
@@ -47,7 +49,7 @@ Python reference model, the full RTL of both levels, the top-level testbench
 placement at both levels with its floorplan check.
 
 Open: clock trees, routing, GDS, hand-off views and the full sign-off run; the
-lane's mutant shortfall listed in signoff/pending; coverage; gate simulation,
+lane's mutant shortfall listed in signoff/pending; gate simulation,
 where the testbench's check that scan_out stays 0 will not hold once chains
 drive it; a skew run over 2,048 subframes (too long for the testbench, not
 run).
@@ -55,7 +57,7 @@ run).
 ## Building and testing
 
 The test command is `make ci` (what .ci/run calls). It runs the reference
-model's tests, `signoff run --only lock,design,bench,mutants` at both levels,
+model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the lane flow through placement with `signoff run --early` and the floorplan
 check (and that check once on a bad input), the lane abstract, and top
 synthesis with `signoff run --early` on its netlist.
