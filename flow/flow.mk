@@ -117,3 +117,9 @@ pictures: lane-place top-place
 	    -rd lefs="$(CELL_LEFS)" -rd width=500 -rd height=700
 	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(TOP)/3_place.def -rd png=$(TOP)/place.png \
 	    -rd lefs="$(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef" -rd width=1200 -rd height=420
+
+# CLOCK TREE
+.PHONY: lane-cts
+lane-cts: lane-place
+	@$(STAGE) $(LANE)/4_cts.odb "$(call openroad_stage,dps_lane,cts.tcl,4_cts,INPUT=3_place.odb OUTPUT=4_cts.odb SDC=$(LANE_SDC))" \
+	    $(LANE)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/cts.tcl

@@ -49,3 +49,9 @@ set place_density 0.68
 set min_routing_layer M2
 set max_wire_length 150              ;# um, for repair_design
 set max_routing_layer M6
+
+# CLOCK TREE
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5                ;# 19 ohm/um, against 51 in the platform's estimate
+set hold_margin 15                   ;# ps, covers the flat timing's extra hold pessimism

@@ -12,7 +12,8 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 ![horcajo_dps placed, run top-place-1](runs/horcajo_dps_place.png)
 
 The design is not signed off. Both levels are synthesized and placed with scan
-flops and clock gates in; no clock tree, routing or GDS exists yet.
+flops and clock gates in, and the lane has a first clock tree; no routing or
+GDS exists yet.
 
 ## Targets and results
 
@@ -38,7 +39,9 @@ database and on the typical-only SRAM views.
 | mutants, dps_lane | 26 of 30, 14 of 20 control | 24 of 30 (open), 15 of 20 | mutants-1 |
 | coverage, horcajo_dps | 90% of lines and branches | 96.3% lines, 95.4% branches | signoff coverage, commit 93b6c10 |
 | coverage, dps_lane | 90% of lines and branches | 94.4% lines, 93.8% branches (own bench alone) | signoff coverage, commit 93b6c10 |
-| clock insertion, skew, IR drop, DRC, LVS | see the plan | not run | \- |
+| core_clk tree inside dps_lane | insertion 200 ps and skew 25 ps (plan's partition share of 595 and 100) | 257 ps and 63 ps, missed (placement estimate) | lane-cts-1 |
+| rx_clk tree | insertion under 350 ps, skew under 80 ps | 177 ps and 38 ps (placement estimate) | lane-cts-1 |
+| top clock trunk, flat skew, IR drop, DRC, LVS | see the plan | not run | \- |
 
 ## Closed and open
 
@@ -48,7 +51,7 @@ Python reference model, the full RTL of both levels, the top-level testbench
 (twelve runs, all passing) and a lane-level bench, constraints for both modes, and the flow through
 placement at both levels with its floorplan check.
 
-Open: clock trees, routing, GDS, hand-off views and the full sign-off run; the
+Open: the top's clock trunk and the lane's core_clk tree budgets, routing, GDS, hand-off views and the full sign-off run; the
 lane's mutant shortfall listed in signoff/pending; gate simulation,
 where the testbench's check that scan_out stays 0 will not hold once chains
 drive it; a skew run over 2,048 subframes (too long for the testbench, not
@@ -66,6 +69,7 @@ synthesis with `signoff run --early` on its netlist.
 |---|---|
 | `make lane-place`, `make top-place` | synthesis and the own stages through detailed placement, into build/ |
 | `make lane-check`, `make top-check` | floorplan and scan check of a placed level |
+| `make lane-cts` | the lane's clock trees with setup and hold repair |
 | `make lane-abstract` | the lane's LEF and one Liberty per corner, from the placed database |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-tests`, `make cases` | the reference model's tests; the workload case files |
