@@ -48,14 +48,17 @@ database and on the typical-only SRAM views.
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 (doc/design_review.rst), the Murphi models of the lane ordering rules, the
 Python reference model, the full RTL of both levels, the top-level testbench
-(twelve runs, all passing) and a lane-level bench, constraints for both modes, and the flow through
-placement at both levels with its floorplan check.
+(twelve runs, all passing) with a lane-level bench, constraints for both
+modes, and the flow through placement at both levels with its floorplan check.
 
-Open: the top's clock trunk and the lane's core_clk tree budgets, routing, GDS, hand-off views and the full sign-off run; the
-lane's mutant shortfall listed in signoff/pending; gate simulation,
-where the testbench's check that scan_out stays 0 will not hold once chains
-drive it; a skew run over 2,048 subframes (too long for the testbench, not
-run).
+Open:
+
+- the top's clock trunk, and the lane's core_clk tree, which misses its budgets
+- routing, GDS, hand-off views and the full sign-off run
+- the lane's mutant shortfall listed in signoff/pending
+- gate simulation, where the testbench's check that scan_out stays 0 will not
+  hold once chains drive it
+- a skew run over 2,048 subframes (too long for the testbench, not run)
 
 ## Building and testing
 
