@@ -351,6 +351,264 @@ always @(posedge core_clk) begin : table_port
     coef_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
 end
 
+// LANE STREAM
+// Each queued entry leaves on one rx_clk edge, IDLE fills the gaps
+localparam [31:0] WORD_IDLE = 32'h0000_0000;
+localparam [31:0] WORD_SKIP = 32'h1000_0000;
+
+reg [32:0] tx_word [0:511];
+integer tx_count = 0;
+integer tx_next = 0;
+reg tx_hold = 1'b0;
+
+always @(posedge rx_clk) begin : lane_driver
+  reg [32:0] entry;
+  entry = {1'b1, WORD_IDLE};
+  if (!tx_hold && tx_next < tx_count) begin
+    entry = tx_word[tx_next % 512];
+    tx_next = tx_next + 1;
+  end
+  #(1.0);
+  lane_ctrl = entry[32];
+  lane_data = entry[31:0];
+end
+
+function [15:0] crc_word;
+  input [15:0] crc;
+  input [31:0] word;
+  integer b;
+  reg feedback;
+  begin
+    crc_word = crc;
+    for (b = 31; b >= 0; b = b - 1) begin
+      feedback = crc_word[15] ^ word[b];
+      crc_word = {crc_word[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+    end
+  end
+endfunction
+
+task queue_word;
+  input control;
+  input [31:0] word;
+  begin
+    tx_word[tx_count % 512] = {control, word};
+    tx_count = tx_count + 1;
+  end
+endtask
+
+// Words of up to 16 packets, 32 each
+reg [31:0] packet_word [0:511];
+
+task make_words;
+  input integer id;
+  integer j;
+  begin
+    for (j = 0; j < 32; j = j + 1)
+      packet_word[32*id + j] = $urandom;
+  end
+endtask
+
+// A SKIP and an IDLE sit inside every packet
+task queue_packet;
+  input integer id;
+  input [17:0] position;
+  input bad_crc;
+  reg [31:0] sop;
+  reg [15:0] crc;
+  integer j;
+  begin
+    sop = {4'h2, position, 10'd0};
+    crc = crc_word(16'hFFFF, sop);
+    queue_word(1'b1, sop);
+    for (j = 0; j < 32; j = j + 1) begin
+      crc = crc_word(crc, packet_word[32*id + j]);
+      queue_word(1'b0, packet_word[32*id + j]);
+      if (j == 7)
+        queue_word(1'b1, WORD_SKIP);
+      if (j == 20)
+        queue_word(1'b1, WORD_IDLE);
+    end
+    if (bad_crc)
+      crc = ~crc;
+    queue_word(1'b1, {4'h3, 12'd0, crc});
+  end
+endtask
+
+task wait_sent;
+  begin
+    wait (tx_next == tx_count);
+    repeat (4) @(posedge rx_clk);
+  end
+endtask
+
+// STREAM SLOTS
+// Commands queued by the test, idle slots with the next expected position
+// and the resync level when the queue is empty
+reg stream_mode = 1'b0;
+reg cmd_rel [0:255];
+reg [17:0] cmd_pos [0:255];
+reg cmd_acc [0:255];
+reg cmd_first [0:255];
+reg [7:0] cmd_addr [0:255];
+reg cmd_sync [0:255];
+integer cmd_count = 0;
+integer cmd_next = 0;
+reg [17:0] idle_pos = 18'd0;
+reg idle_sync = 1'b1;
+
+task stream_slot;
+  begin
+    seq_sol = 1'b0;
+    seq_sol_addr = $urandom;
+    if (cmd_next < cmd_count) begin
+      seq_rel = cmd_rel[cmd_next % 256];
+      seq_pos = cmd_pos[cmd_next % 256];
+      seq_acc = cmd_acc[cmd_next % 256];
+      seq_first = cmd_first[cmd_next % 256];
+      seq_acc_addr = cmd_addr[cmd_next % 256];
+      seq_sync = cmd_sync[cmd_next % 256];
+      cmd_next = cmd_next + 1;
+    end else begin
+      seq_rel = 1'b0;
+      seq_pos = idle_pos;
+      seq_acc = 1'b0;
+      seq_first = $urandom;
+      seq_acc_addr = $urandom;
+      seq_sync = idle_sync;
+    end
+  end
+endtask
+
+task push_slot;
+  input rel;
+  input [17:0] position;
+  input acc;
+  input first;
+  input [7:0] addr;
+  input sync;
+  begin
+    cmd_rel[cmd_count % 256] = rel;
+    cmd_pos[cmd_count % 256] = position;
+    cmd_acc[cmd_count % 256] = acc;
+    cmd_first[cmd_count % 256] = first;
+    cmd_addr[cmd_count % 256] = addr;
+    cmd_sync[cmd_count % 256] = sync;
+    cmd_count = cmd_count + 1;
+  end
+endtask
+
+function [127:0] word_counts;
+  input [31:0] word;
+  integer g;
+  begin
+    for (g = 0; g < 8; g = g + 1)
+      word_counts[16*g +: 16] = {12'd0, word[4*g +: 4]};
+  end
+endfunction
+
+function [127:0] add_counts;
+  input [127:0] a;
+  input [127:0] b;
+  integer g;
+  begin
+    for (g = 0; g < 8; g = g + 1)
+      add_counts[16*g +: 16] = a[16*g +: 16] + b[16*g +: 16];
+  end
+endfunction
+
+reg [127:0] expected_bank [0:255];
+integer releases = 0;
+
+// One release and its 32 accumulates. With taken set the lane must use its
+// head (the words of packet id), otherwise it zero-fills.
+task release_position;
+  input [17:0] position;
+  input taken;
+  input integer id;
+  input first;
+  input sync;
+  integer j;
+  reg [7:0] addr;
+  reg [17:0] after;
+  reg [127:0] counts;
+  begin
+    after = {position[17:14], position[13:0] + 14'd1};
+    push_slot(1'b1, position, 1'b0, first, 8'd0, sync);
+    for (j = 0; j < 32; j = j + 1)
+      push_slot(1'b0, after, 1'b1, first, 32 * position[2:0] + j, 1'b0);
+    idle_pos = after;
+    idle_sync = 1'b0;
+    for (j = 0; j < 32; j = j + 1) begin
+      addr = 32 * position[2:0] + j;
+      counts = taken ? word_counts(packet_word[32*id + j]) : 128'd0;
+      expected_bank[addr] = first ? counts : add_counts(expected_bank[addr], counts);
+    end
+    wait (cmd_next == cmd_count);
+    repeat (16) @(posedge core_clk);
+    releases = releases + 1;
+  end
+endtask
+
+task check_bank;
+  integer q;
+  begin
+    for (q = 0; q < 256; q = q + 1)
+      if (bank[q] !== expected_bank[q]) begin
+        $display("bank word %0d: %h, expected %h", q, bank[q], expected_bank[q]);
+        fail("accumulated bank word differs");
+      end
+  end
+endtask
+
+task expect_have;
+  input [3:0] tag;
+  integer k;
+  begin
+    k = 0;
+    while (!seq_have && k < 600) begin
+      @(posedge core_clk);
+      k = k + 1;
+    end
+    #(core_period * 0.5);
+    if (!seq_have)
+      fail("lane does not hold the expected position");
+    if (seq_head_tag != tag)
+      fail("seq_head_tag differs");
+  end
+endtask
+
+// STREAM EVENTS
+integer discard_events = 0;
+integer fill_events = 0;
+integer overflow_events = 0;
+reg forbid_have = 1'b0;
+
+always @(negedge core_clk) begin : stream_monitor
+  if (clocks_ready && core_rst_n && stream_mode) begin
+    if (seq_event[0])
+      discard_events = discard_events + 1;
+    if (seq_event[1])
+      fill_events = fill_events + 1;
+    if (seq_event[2])
+      overflow_events = overflow_events + 1;
+    if (forbid_have && seq_have)
+      fail("lane holds a packet that it must not have taken");
+  end
+end
+
+task check_events;
+  input integer discards;
+  input integer fills;
+  input integer overflows;
+  begin
+    if (discard_events != discards || fill_events != fills || overflow_events != overflows) begin
+      $display("events: %0d discarded, %0d zero-filled, %0d overflows; expected %0d, %0d, %0d",
+               discard_events, fill_events, overflow_events, discards, fills, overflows);
+      fail("seq_event counts differ");
+    end
+  end
+endtask
+
 // SEQUENCER
 // Solve slots q = 0 to 255 per pass, held back while 8 results are outstanding
 reg [47:0] expected_result [0:4095];
@@ -375,7 +633,9 @@ always @(posedge core_clk) begin : sequencer
   end else begin
     slot_phase = (slot_phase + 1) % 8;
     seq_slot = slot_phase == 0;
-    if (slot_phase == 0) begin
+    if (slot_phase == 0 && stream_mode) begin
+      stream_slot;
+    end else if (slot_phase == 0) begin
       seq_sol_addr = $urandom;
       seq_acc_addr = $urandom;
       seq_first = $urandom;
@@ -413,6 +673,8 @@ end
 integer strobe_age = 99;
 reg [7:0] slot_pixel [0:1];
 reg slot_solve [0:1];
+reg slot_acc [0:1];
+reg [7:0] slot_acc_addr [0:1];
 
 always @(negedge core_clk) begin : port_checks
   if (clocks_ready && core_rst_n && sequencer_on) begin
@@ -420,7 +682,16 @@ always @(negedge core_clk) begin : port_checks
       fail("scan_out not zero in functional mode");
     if (strobe_age == 8)
       fail("bench slot strobe lost");
-    if (strobe_age == 3) begin
+    if (stream_mode) begin
+      if (strobe_age == 1 || strobe_age == 5) begin
+        if (slot_acc[1] != bank_ce || (bank_ce && (bank_we != (strobe_age == 5) || bank_addr != slot_acc_addr[1])))
+          fail("accumulate access not in phases 1 and 5");
+      end else if (strobe_age < 8 && bank_ce) begin
+        fail("bank access outside the accumulate phases");
+      end
+      if (coef_req || res_valid)
+        fail("solver active without a solve slot");
+    end else if (strobe_age == 3) begin
       if (slot_solve[1] != bank_ce || (bank_ce && (bank_we || bank_addr != slot_pixel[1])))
         fail("solver read not in phase 3");
     end else if (strobe_age == 7) begin
@@ -443,10 +714,14 @@ always @(negedge core_clk) begin : port_checks
     strobe_age = -1;
     slot_pixel[0] = seq_sol_addr;
     slot_solve[0] = seq_sol;
+    slot_acc[0] = seq_acc;
+    slot_acc_addr[0] = seq_acc_addr;
   end
   if (strobe_age == -1) begin
     slot_pixel[1] = slot_pixel[0];
     slot_solve[1] = slot_solve[0];
+    slot_acc[1] = slot_acc[0];
+    slot_acc_addr[1] = slot_acc_addr[0];
   end
   if (strobe_age < 99)
     strobe_age = strobe_age + 1;
@@ -522,6 +797,139 @@ task core_reset;
   end
 endtask
 
+task start_stream;
+  integer q;
+  begin
+    for (q = 0; q < 256; q = q + 1) begin
+      bank[q] = {$urandom, $urandom, $urandom, $urandom};
+      expected_bank[q] = bank[q];
+    end
+    stream_mode = 1'b1;
+    sequencer_on = 1'b1;
+    idle_sync = 1'b1;
+    idle_pos = $urandom;
+    repeat (30) @(posedge rx_clk);
+  end
+endtask
+
+// RX RESET
+// The receiver comes out of reset long after its flush handshake, so the
+// release alone decides which words count.
+task run_rx_reset;
+  real release_time;
+  begin
+    core_reset(40);
+    start_stream;
+
+    // A packet that starts on the last rx_clk edge of the reset is ignored
+    make_words(0);
+    tx_hold = 1'b1;
+    queue_packet(0, {4'd3, 11'd0, 3'd0}, 1'b0);
+    @(posedge rx_clk);
+    #(2.0);
+    tx_hold = 1'b0;
+    @(posedge rx_clk);
+    // rx_rst_n rises 0.3 ns before the edge that samples the SOP. The SOP
+    // was sent on an edge inside the reset, so it must still be ignored.
+    #(9.7);
+    rx_rst_n = 1'b1;
+    forbid_have = 1'b1;
+    wait_sent;
+    repeat (200) @(posedge core_clk);
+    forbid_have = 1'b0;
+
+    // A packet cut by a reset of the minimum length is lost, and a packet
+    // that starts at the flush bound after it is taken
+    make_words(1);
+    make_words(2);
+    queue_packet(1, {4'd5, 11'd0, 3'd0}, 1'b0);
+    wait (tx_next >= tx_count - 17);
+    @(posedge rx_clk);
+    #(3.0);
+    rx_rst_n = 1'b0;
+    tx_next = tx_count;
+    #(50.0);
+    rx_rst_n = 1'b1;
+    release_time = $realtime;
+    tx_hold = 1'b1;
+    queue_packet(2, {4'd5, 11'd0, 3'd0}, 1'b0);
+    #(release_time + 16.0 * core_period + 4.0 * 10.0 - $realtime);
+    tx_hold = 1'b0;
+    wait_sent;
+    expect_have(4'd5);
+    release_position({4'd5, 11'd0, 3'd0}, 1'b1, 2, 1'b1, 1'b1);
+    check_bank;
+
+    // The specification leaves open whether a packet cut by a reset is
+    // reported as discarded, so only fills and overflows are checked.
+    check_events(discard_events, 0, 0);
+  end
+endtask
+
+// DESKEW
+// Positions of tag 9 in order, packet ids naming the words
+task run_deskew;
+  integer id;
+  begin
+    for (id = 0; id < 9; id = id + 1)
+      make_words(id);
+    start_stream;
+
+    // Two packets held at once, released in turn
+    queue_packet(0, {4'd9, 11'd0, 3'd0}, 1'b0);
+    queue_packet(1, {4'd9, 11'd0, 3'd1}, 1'b0);
+    wait_sent;
+    expect_have(4'd9);
+    release_position({4'd9, 11'd0, 3'd0}, 1'b1, 0, 1'b1, 1'b1);
+    expect_have(4'd9);
+    release_position({4'd9, 11'd0, 3'd1}, 1'b1, 1, 1'b1, 1'b0);
+    check_events(0, 0, 0);
+
+    // No packet, then a head ahead of E that waits for its own position
+    release_position({4'd9, 11'd0, 3'd2}, 1'b0, 0, 1'b1, 1'b0);
+    queue_packet(2, {4'd9, 11'd0, 3'd4}, 1'b0);
+    wait_sent;
+    expect_have(4'd9);
+    release_position({4'd9, 11'd0, 3'd3}, 1'b0, 0, 1'b1, 1'b0);
+    expect_have(4'd9);
+    release_position({4'd9, 11'd0, 3'd4}, 1'b1, 2, 1'b1, 1'b0);
+    check_events(0, 2, 0);
+
+    // A packet behind E and a packet with a bad CRC are both dropped
+    forbid_have = 1'b1;
+    queue_packet(3, {4'd9, 11'd0, 3'd1}, 1'b0);
+    queue_packet(4, {4'd9, 11'd0, 3'd5}, 1'b1);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    forbid_have = 1'b0;
+    check_events(1, 2, 0);
+    release_position({4'd9, 11'd0, 3'd5}, 1'b0, 0, 1'b1, 1'b0);
+    release_position({4'd9, 11'd0, 3'd6}, 1'b0, 0, 1'b1, 1'b0);
+    release_position({4'd9, 11'd0, 3'd7}, 1'b0, 0, 1'b1, 1'b0);
+
+    // Subframe 1 adds to the bank
+    queue_packet(5, {4'd9, 11'd1, 3'd0}, 1'b0);
+    wait_sent;
+    expect_have(4'd9);
+    release_position({4'd9, 11'd1, 3'd0}, 1'b1, 5, 1'b0, 1'b0);
+
+    // Two packets fill the FIFO and the third overflows
+    queue_packet(6, {4'd9, 11'd1, 3'd1}, 1'b0);
+    queue_packet(7, {4'd9, 11'd1, 3'd2}, 1'b0);
+    queue_packet(8, {4'd9, 11'd1, 3'd3}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    check_events(1, 5, 1);
+    expect_have(4'd9);
+    release_position({4'd9, 11'd1, 3'd1}, 1'b1, 6, 1'b0, 1'b0);
+    expect_have(4'd9);
+    release_position({4'd9, 11'd1, 3'd2}, 1'b1, 7, 1'b0, 1'b0);
+    release_position({4'd9, 11'd1, 3'd3}, 1'b0, 0, 1'b0, 1'b0);
+    check_events(1, 6, 1);
+    check_bank;
+  end
+endtask
+
 initial begin : main
   integer k;
   test_name = "random";
@@ -546,18 +954,26 @@ initial begin : main
     near_table;
   else if (test_name == "stall")
     random_table(1);
-  else
+  else if (test_name != "rx_reset" && test_name != "deskew")
     fail("unknown test");
 
   clocks_ready = 1'b1;
-  repeat (6) @(posedge rx_clk);
-  #(2.0);
-  rx_rst_n = 1'b1;
-  core_reset(40);
-  sequencer_on = 1'b1;
-  repeat (20) @(posedge core_clk);
-  solving = 1'b1;
-  wait (!solving && taken == issued);
+  if (test_name == "rx_reset") begin
+    run_rx_reset;
+  end else begin
+    repeat (6) @(posedge rx_clk);
+    #(2.0);
+    rx_rst_n = 1'b1;
+    core_reset(40);
+  end
+  if (test_name == "deskew")
+    run_deskew;
+  if (!stream_mode) begin
+    sequencer_on = 1'b1;
+    repeat (20) @(posedge core_clk);
+    solving = 1'b1;
+    wait (!solving && taken == issued);
+  end
 
   // A core reset between passes, then one more pass
   if (test_name == "stall") begin
@@ -573,7 +989,11 @@ initial begin : main
     fail("result left over after the last pass");
   if (requested != issued)
     fail("coef_req count differs from the solve count");
-  $display("%0d results checked, %0d slots held back", taken, slots_held);
+  if (stream_mode)
+    $display("%0d releases, %0d discarded, %0d zero-filled, %0d overflows", releases, discard_events,
+             fill_events, overflow_events);
+  else
+    $display("%0d results checked, %0d slots held back", taken, slots_held);
   if (!failed) begin
     $display("BENCH PASS");
     $finish;
