@@ -11,6 +11,13 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# ASYNCHRONOUS INPUTS
+# rx_rst_n is asserted asynchronously and released through the lane's reset
+# synchronizer in every mode, so in shift mode too only a bound on its wire
+# is needed.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -92,8 +92,13 @@ set async_resets [get_ports {core_rst_n hresetn}]
 set_max_delay 800 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
-# rx_rst_nN goes straight to its lane, which synchronizes it, and the lane's
-# timing view has no check on that pin. The bound therefore ends at the pin.
+# rx_rst_nN goes straight to its lane, which synchronizes it. The lane's
+# timing view turns the lane's own bound on that pin into a check against
+# rx_clk, so the port is given its lane clock to make that check count, and
+# the bound ends at the pin.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set_input_delay 0 -clock rx_clk$lane [get_ports rx_rst_n$lane]
+}
 set lane_resets [get_pins u_lane*/rx_rst_n]
 set_max_delay 800 -ignore_clock_latency -to $lane_resets
 set_false_path -hold -to $lane_resets

@@ -10,6 +10,14 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# ASYNCHRONOUS INPUTS
+# The resets are asserted asynchronously and released through the reset
+# synchronizers of the clock entry and of each lane in every mode, so in shift
+# mode too only a bound on their wires is needed.
+set async_resets [get_ports {core_rst_n hresetn rx_rst_n*}]
+set_max_delay 800 -ignore_clock_latency -from $async_resets
+set_false_path -hold -from $async_resets
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -439,22 +439,23 @@ where r0 = 2.5 um is the radius of the bump's via array. With VDD and VSS bumps
 alternating on a square grid of pitch P, each rail has one bump per 2P^2, so
 R = 0.80 P.
 
-- P = 63 um: R = 50.3 um, dV = 6.6 mV (1.04%). This leaves 6.0 mV of the
+- P = 63 um: R = 50.3 um, dV = 6.6 mV (1.04%).
+- P = 69.5 um: R = 55.6 um, dV = 8.4 mV (1.33%). This leaves 4.2 mV of the
   top's share for M7 and the vias down to the partition pins.
 - P = 94.5 um: dV = 17.2 mV (2.7%), over the top's whole share.
 
-We use P = 63 um, which divides the die height into three rows. The bumps sit
-at
+The die height of 208.4 um divided into three rows gives P = 69.5 um. Nine
+columns fit with their pads inside the die, so the bumps sit at
 
 ::
 
-   x = 31.5 + 63 i   (i = 0 .. 8)
-   y = 31.5 + 63 j   (j = 0 .. 2)
+   x = 34.7 + 69.5 i   (i = 0 .. 8)
+   y = 34.7 + 69.5 j   (j = 0 .. 2)
 
-with VDD where i + j is even (14 bumps) and VSS where it is odd (13 bumps). The
-flow gives each bump to sign-off as a power source on the M9 strap of its net
-nearest to that point. When the die is recomputed, the pitch is the die height
-divided by three and the columns are as many as fit.
+with VDD where i + j is even (14 bumps) and VSS where it is odd (13 bumps).
+Each bump has a 16 um pad, and the flow gives sign-off every M9 strap of the
+bump's net under the pad as a feed point (make bump-sources, which writes the
+power sources of the top's sign-off configuration from the routed database).
 
 Resets and crossings
 --------------------

@@ -1,5 +1,5 @@
 BUILD ?= build
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
@@ -51,10 +51,22 @@ lane-place: lane-scan
 	@$(STAGE) $(LANE)/3_place.odb "$(call openroad_stage,dps_lane,place.tcl,3_place,INPUT=3_stitch.odb OUTPUT=3_place.odb SDC=$(LANE_SDC))" \
 	    $(LANE)/3_stitch.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/place.tcl
 
-lane-abstract: lane-place
+# The views come from the routed lane. CI, which stops at placement, takes
+# them from the placed lane with estimated wires (LANE_VIEW_FROM=place).
+LANE_VIEW_FROM ?= final
+ifeq ($(LANE_VIEW_FROM),final)
+LANE_VIEW_STAGE = lane-final
+LANE_VIEW_ENV = INPUT=6_final.odb SPEF=dps_lane.spef
+LANE_VIEW_INPUTS = $(LANE)/6_final.odb $(LANE)/dps_lane.spef
+else
+LANE_VIEW_STAGE = lane-place
+LANE_VIEW_ENV = INPUT=3_place.odb SPEF=
+LANE_VIEW_INPUTS = $(LANE)/3_place.odb
+endif
+lane-abstract: $(LANE_VIEW_STAGE)
 	@for corner in SS TT FF; do \
-	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,INPUT=3_place.odb CORNER=$$corner SDC=$(LANE_SDC))" \
-	        $(LANE)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl || exit 1; \
+	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,$(LANE_VIEW_ENV) CORNER=$$corner SDC=$(LANE_SDC))" \
+	        $(LANE_VIEW_INPUTS) $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl || exit 1; \
 	done
 
 lane-check: lane-place
@@ -118,8 +130,84 @@ pictures: lane-place top-place
 	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(TOP)/3_place.def -rd png=$(TOP)/place.png \
 	    -rd lefs="$(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef" -rd width=1200 -rd height=420
 
-# CLOCK TREE
-.PHONY: lane-cts
+# CLOCK TREE AND ROUTING
+CORNER_LIBS = $(TCL)/libs_corners.tcl
+.PHONY: lane-cts lane-route lane-final
 lane-cts: lane-place
 	@$(STAGE) $(LANE)/4_cts.odb "$(call openroad_stage,dps_lane,cts.tcl,4_cts,INPUT=3_place.odb OUTPUT=4_cts.odb SDC=$(LANE_SDC))" \
-	    $(LANE)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/cts.tcl
+	    $(LANE)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) $(CORNER_LIBS) $(TCL)/cts.tcl
+
+lane-route: lane-cts
+	@$(STAGE) $(LANE)/5_1_grt.odb "$(call openroad_stage,dps_lane,route_global.tcl,5_1_grt,INPUT=4_cts.odb OUTPUT=5_1_grt.odb SDC=$(LANE_SDC))" \
+	    $(LANE)/4_cts.odb $(LANE_SDC) $(LANE_SETTINGS) $(CORNER_LIBS) $(TCL)/route_global.tcl
+	@$(STAGE) $(LANE)/5_route.odb "$(call openroad_stage,dps_lane,route_detail.tcl,5_route,INPUT=5_1_grt.odb OUTPUT=5_route.odb)" \
+	    $(LANE)/5_1_grt.odb $(LANE_SETTINGS) $(TCL)/route_detail.tcl
+
+lane-final: lane-route
+	@$(STAGE) $(LANE)/6_final.odb "$(call openroad_stage,dps_lane,final.tcl,6_final,INPUT=5_route.odb OUTPUT=6_final.odb SDC=$(LANE_SDC))" \
+	    $(LANE)/5_route.odb $(LANE_SDC) $(LANE_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
+	@$(STAGE) $(LANE)/6_final.gds "$(call stream,$(LANE),dps_lane,$(CELL_LEFS),$(CELL_GDS))" \
+	    $(LANE)/6_final.odb
+
+# GDS
+# stream DIR LEVEL LEFS GDS: the routed DEF merged with the cells' layouts.
+# The fakeram macros have no layout in the kit, so their cells stay empty.
+CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+stream = cd $(1) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+        --output klayout.lyt --lef-files $(3) --reference-dir $(1) > logs/6_gds.log 2>&1 \
+    && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def -rd in_files='$(4)' -rd seal_file= \
+        -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> logs/6_gds.log 2>&1 \
+    || { tail -30 logs/6_gds.log; exit 1; }
+
+# TOP CLOCK TREE AND ROUTING
+.PHONY: top-cts top-route top-final bump-sources
+top-cts: top-place lane-final
+	@$(STAGE) $(TOP)/4_cts.odb "$(call openroad_stage,horcajo_dps,cts_top.tcl,4_cts,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=3_place.odb OUTPUT=4_cts.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/3_place.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/cts_top.tcl
+
+top-route: top-cts
+	@$(STAGE) $(TOP)/5_1_grt.odb "$(call openroad_stage,horcajo_dps,route_global.tcl,5_1_grt,$(TOP_ENV) INPUT=4_cts.odb OUTPUT=5_1_grt.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/4_cts.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/route_global.tcl
+	@$(STAGE) $(TOP)/5_route.odb "$(call openroad_stage,horcajo_dps,route_detail.tcl,5_route,INPUT=5_1_grt.odb OUTPUT=5_route.odb)" \
+	    $(TOP)/5_1_grt.odb $(TOP_SETTINGS) $(TCL)/route_detail.tcl
+
+TOP_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef
+top-final: top-route
+	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_route.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
+	@$(STAGE) $(TOP)/6_final.gds "$(call stream,$(TOP),horcajo_dps,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds)" \
+	    $(TOP)/6_final.odb $(LANE)/6_final.gds
+
+# The bumps' feed points for sign-off, committed with this generator.
+bump-sources: top-final
+	cd $(TOP) && DB=6_final.odb OUT=$(PROJECT_DIR)/signoff/horcajo_dps.sources.toml \
+	    openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/bump_sources.tcl > logs/bump_sources.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/bump_sources.log; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner (one corner a session), netlist, SPEF and
+# the SDC of each mode, for each level, in build/views/LEVEL.
+.PHONY: top-abstract views
+top-abstract: top-final
+	@for corner in SS TT FF; do \
+	    $(STAGE) $(TOP)/horcajo_dps_$$corner.lib "$(call openroad_stage,horcajo_dps,abstract.tcl,abstract_$$corner,MACRO_LIBS='$(TOP_MACRO_LIBS_AT)' INPUT=6_final.odb SPEF=horcajo_dps.spef CORNER=$$corner SDC=$(TOP_SDC))" \
+	        $(TOP)/6_final.odb $(TOP)/horcajo_dps.spef $(TOP_MACRO_LIBS) $(LANE)/dps_lane_TT.lib $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(TCL)/abstract.tcl || exit 1; \
+	done
+TOP_MACRO_LIBS_AT = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(LANE)/dps_lane_$$corner.lib
+
+VIEWS = $(BUILD_DIR)/views
+# views LEVEL DIR MACRO_LIBS
+define views
+	@mkdir -p $(VIEWS)/$(1)
+	@for mode in func shift; do \
+	    $(STAGE) $(VIEWS)/$(1)/$(1).$$mode.sdc "$(call openroad_stage,$(1),mode_sdc.tcl,sdc_$$mode,MACRO_LIBS='$(3)' INPUT=6_final.odb SPEF=$(1).spef SDC=$(PROJECT_DIR)/constraints/$(1).$$mode.sdc OUTPUT=$(VIEWS)/$(1)/$(1).$$mode.sdc)" \
+	        $(2)/6_final.odb $(2)/$(1).spef $(PROJECT_DIR)/constraints/$(1).$$mode.sdc $(TCL)/mode_sdc.tcl || exit 1; \
+	done
+	cp $(2)/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib $(2)/$(1).spef $(VIEWS)/$(1)/
+	cp $(2)/6_final.v $(VIEWS)/$(1)/$(1).v
+endef
+
+views: lane-abstract top-abstract
+	$(call views,dps_lane,$(LANE),)
+	$(call views,horcajo_dps,$(TOP),$(TOP_MACRO_LIBS))

@@ -43,7 +43,7 @@ step lane_place make BUILD="$BUILD" lane-place
 step lane_early verdict "$LOGS/lane_early.out" signoff run signoff/dps_lane.toml --early "$BUILD/dps_lane/3_place.odb"
 step lane_floorplan make BUILD="$BUILD" lane-check
 step floorplan_check_fails make BUILD="$BUILD" lane-check-bad
-step lane_abstract make BUILD="$BUILD" lane-abstract
+step lane_abstract make BUILD="$BUILD" LANE_VIEW_FROM=place lane-abstract
 step top_synth make BUILD="$BUILD" top-synth
 step top_early verdict "$LOGS/top_early.out" signoff run signoff/horcajo_dps.toml --early "$BUILD/horcajo_dps/1_synth.v"
 

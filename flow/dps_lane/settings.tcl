@@ -54,4 +54,12 @@ set max_routing_layer M6
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5                ;# 19 ohm/um, against 51 in the platform's estimate
-set hold_margin 15                   ;# ps, covers the flat timing's extra hold pessimism
+set hold_margin 5                    ;# ps, covers the flat timing's extra hold pessimism
+
+# ROUTING
+set min_clock_layer M4
+set route_adjustment 0.25            ;# share of each layer's tracks held back in global routing
+set fill_cells {}                    ;# every flavour, since the fill follows each row's implant
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}

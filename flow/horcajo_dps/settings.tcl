@@ -53,3 +53,24 @@ set place_density 0.50
 set min_routing_layer M2
 set max_wire_length 150              ;# um, for repair_design
 set max_routing_layer M7
+
+# CLOCK TREE
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5
+set hold_margin 15                   ;# ps, covers the flat timing's extra hold pessimism
+
+# ROUTING
+set min_clock_layer M4
+set route_adjustment 0.25
+set fill_cells {}                    ;# every flavour, since the fill follows each row's implant
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
+
+# TRUNK
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 80.0                  ;# um between repeaters
+set local_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 10.0           ;# ps

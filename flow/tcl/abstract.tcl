@@ -12,11 +12,16 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-read_sdc abstract_$corner.sdc
-
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc abstract_$corner.sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc abstract_$corner.sdc
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # One corner a session, or the fast view takes the slow clock-to-output.
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(LEVEL)_$corner.lib

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
-source $::env(PROJECT_DIR)/flow/tcl/libs.tcl
+source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 set_thread_count $::env(NUM_CORES)
@@ -7,6 +7,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $::env(DONT_USE)
+# The hold buffers are barred with the other xp cells at synthesis, and freed
+# here so that hold repair needs fewer cells.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # CLOCK TREE
 # The scan enable stays free while the tree and the repairs run, so that shift

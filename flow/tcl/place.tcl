@@ -45,6 +45,8 @@ if {[string trim $unconstrained] ne ""} {
     error "CHECK unconstrained endpoints"
 }
 
+# Repair buffers are joined to the supplies first.
+global_connect
 set open_supplies 0
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

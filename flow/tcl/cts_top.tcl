@@ -1,0 +1,251 @@
+source $::env(PROJECT_DIR)/flow/horcajo_dps/settings.tcl
+source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
+source $::env(PARTITION_INSERTION)
+set partition_insertion_ps $clock_insertion_ps(core_clk)
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+set_thread_count $::env(NUM_CORES)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_case_analysis [get_ports scan_en]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+proc add_buffer {master name input_net x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    [$inst findITerm A] connect $input_net
+    set output_net [clock_net ${name}_out]
+    [$inst findITerm Y] connect $output_net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $output_net
+}
+
+# CORE CLOCK SINKS
+# The core clock net leaves the clock mux at the northeast corner. Its sinks
+# are split into the eight partition pins, which the trunk feeds, and every
+# other sink, which a local tree feeds from the centre of the band.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partitions [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set partitions [lmap item [lsort -integer -index 0 $partitions] { lindex $item 1 }]
+set root_net [[[lindex $partitions 0] findITerm core_clk] getNet]
+set partition_pins {}
+set local_sinks {}
+set sram_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $partition_master} {
+        lappend partition_pins $iterm
+    } elseif {[$master isBlock]} {
+        lappend sram_pins $iterm
+    } else {
+        lappend local_sinks $iterm
+    }
+}
+puts "TRUNK [llength $partition_pins] partition pins, [llength $sram_pins] SRAM clock pins, [llength $local_sinks] other sinks"
+
+# BAND
+# The trunk runs along the band between the partition row and the bank row.
+set partition_top 0
+set bank_bottom [$block getDieArea]
+set bank_bottom [$bank_bottom yMax]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $partition_master} { set partition_top [expr {max($partition_top, [$box yMax])}] }
+    if {$master eq $bank_macro} { set bank_bottom [expr {min($bank_bottom, [$box yMin])}] }
+}
+set band_y [expr {($partition_top + $bank_bottom) / 2}]
+
+# TREE POINTS
+# Eighths between the pins of each pair of partitions, quarters between the
+# eighths, and the centre between the quarters.
+set pin_x [lmap inst $partitions { lindex [location [$inst findITerm core_clk]] 0 }]
+set eighths {}
+for {set n 0} {$n < 8} {incr n 2} {
+    lappend eighths [expr {([lindex $pin_x $n] + [lindex $pin_x [expr {$n + 1}]]) / 2}]
+}
+set quarters [list [expr {([lindex $eighths 0] + [lindex $eighths 1]) / 2}] [expr {([lindex $eighths 2] + [lindex $eighths 3]) / 2}]]
+set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
+
+# TRUNK
+# From the mux south to the band, then west along the band to the centre,
+# with a repeater every trunk_step.
+set mux_iterm ""
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set mux_iterm $iterm }
+}
+lassign [location $mux_iterm] mux_x mux_y
+set step [expr {$trunk_step * $dbu}]
+set points {}
+for {set y [expr {$mux_y - $step}]} {$y > $band_y + $step / 2} {set y [expr {$y - $step}]} {
+    lappend points [list $mux_x $y]
+}
+for {set x $mux_x} {$x > $centre + $step / 2} {set x [expr {$x - $step}]} {
+    lappend points [list $x $band_y]
+}
+foreach iterm [concat $partition_pins $sram_pins $local_sinks] { $iterm disconnect }
+set net $root_net
+set trunk_nets [list $root_net]
+set index 0
+foreach point $points {
+    set net [add_buffer $trunk_buffer clock_trunk_$index $net {*}$point]
+    lappend trunk_nets $net
+    incr index
+}
+set centre_net [add_buffer $trunk_buffer clock_trunk_centre $net $centre $band_y]
+lappend trunk_nets $centre_net
+puts "TRUNK [llength $points] repeaters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$band_y / $dbu}]) um"
+
+# BALANCED TREE TO THE PARTITIONS
+for {set half 0} {$half < 2} {incr half} {
+    set quarter_net [add_buffer $trunk_buffer clock_quarter_$half $centre_net [lindex $quarters $half] $band_y]
+    lappend trunk_nets $quarter_net
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set eighth [expr {2 * $half + $pair}]
+        set eighth_net [add_buffer $trunk_buffer clock_eighth_$eighth $quarter_net [lindex $eighths $eighth] $band_y]
+        lappend trunk_nets $eighth_net
+        foreach lane [list [expr {2 * $eighth}] [expr {2 * $eighth + 1}]] {
+            [[lindex $partitions $lane] findITerm core_clk] connect $eighth_net
+        }
+    }
+}
+
+# LOCAL TREE
+# Every other core clock sink hangs on a tap at the centre. The SRAM clock
+# pins are kept off it while the tree is built, because the tree builder
+# clocks macros on a tree of their own, well ahead of the registers.
+set local_net [add_buffer $local_buffer clock_local_tap $centre_net $centre [expr {$band_y + 2 * 0.27 * $dbu}]]
+foreach iterm $local_sinks { $iterm connect $local_net }
+
+set tree_nets [list [$local_net getName]]
+foreach iterm $local_sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set ahb_net [get_nets -of_objects [get_pins -of_objects [get_cells u_clock_entry/u_ahb_clock_mux/*] -filter "direction == output"]]
+foreach net $ahb_net { lappend tree_nets [get_full_name $net] }
+clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
+
+# SRAM CLOCK PINS
+# Each SRAM takes the nearest leaf of the local tree.
+set leaves {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {![string match clknet_leaf_*_clock_local_tap_out [$net getName]]} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+    }
+    if {$flops} { lappend leaves [list $net {*}[location $output]] }
+}
+foreach iterm $sram_pins {
+    lassign [location $iterm] x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "TRUNK [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um away"
+}
+
+# NON-DEFAULT RULE
+# Double width and double spacing on the trunk and its tree.
+create_ndr -name trunk_rule -spacing *2 -width *2
+foreach net $trunk_nets { assign_ndr -ndr trunk_rule -net [$net getName] }
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# The top's registers and SRAMs must arrive with the partitions' registers,
+# that is at the partition pin plus the partition's own insertion. The local
+# tap is delayed by buffers until the mean arrivals meet.
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set vertex [lindex [$pin vertices] 0]
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex $vertex rise]
+    return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+proc arrivals {} {
+    set pins 0.0
+    foreach inst $::partitions { set pins [expr {$pins + [pin_arrival [$inst findITerm core_clk]]}] }
+    set pins [expr {$pins / [llength $::partitions]}]
+    set registers [mean_clock_arrival core_clk slow]
+    return [list $pins $registers]
+}
+set delay_count 0
+while {1} {
+    lassign [arrivals] pins registers
+    set target [expr {$pins + $partition_insertion_ps}]
+    puts [format "TRUNK partition pins %.1f ps, partition registers %.1f ps, top registers %.1f ps" $pins $target $registers]
+    if {$registers > $target - $balance_tolerance || $delay_count >= 40} break
+    set tap [[$block findInst clock_local_tap] findITerm A]
+    set near [lmap value [location $tap] { expr {$value / double($dbu)} }]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clock_local_tap/A] \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count -location $near
+    incr delay_count
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "TRUNK $delay_count delay buffers on the local tap"
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_clock_nets
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_checks -path_delay max
+report_design_area
+
+write_db $::env(OUTPUT)
