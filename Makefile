@@ -26,3 +26,4 @@ bench-top:
 	signoff run signoff/horcajo_dps.toml --only lock,design,bench
 
 include flow/flow.mk
+include flow/checks.mk
