@@ -27,3 +27,4 @@ bench-top:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/sim.mk

@@ -500,10 +500,11 @@ Scan
   them to SDFHx1 and stitches the chains by placement. SDFHx1 has only a QN
   output, so the chains invert and the shift simulation must expect it.
 - dps_lane has four chains (scan_in[3:0] to scan_out[3:0]). The top has eight
-  scan ports, and top chain k runs through the four chains of lane k in series
-  and then through an eighth of the top's own registers. With about 4,500
-  registers per lane each top chain is about 4,900 long, about 49 us per load
-  at 100 MHz.
+  scan ports, and top chain k runs through an eighth of the top's own
+  registers, a lockup latch and then the four chains of lane k in series. The
+  scan shift simulation on the placed levels traced 5,329 scan flops in each
+  lane and chains of 5,601 or 5,602 at the top, about 56 us per load at 100
+  MHz.
 - In shift mode scan_en = 1 and test_mode = 1 by case analysis, and in func
   mode both are 0. scan_en is also the clock gates' test enable.
 - Where a chain passes between the lane's core and rx trees a lockup latch
