@@ -13,8 +13,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # ASYNCHRONOUS INPUTS
 # rx_rst_n is asserted asynchronously and released through the lane's reset
-# synchronizer in every mode, so in shift mode too only a bound on its wire
-# is needed.
+# synchronizer in every mode, so in shift mode too it takes no input delay,
+# only a bound on its wire.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
@@ -32,7 +32,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-set shift_inputs [get_ports * -filter "direction == input && name != core_clk && name != test_mode && name != scan_en"]
+set shift_inputs [get_ports * -filter "direction == input && name != core_clk && name != test_mode && name != scan_en && name != rx_rst_n"]
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 

@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports scan_en]
 # ASYNCHRONOUS INPUTS
 # The resets are asserted asynchronously and released through the reset
 # synchronizers of the clock entry and of each lane in every mode, so in shift
-# mode too only a bound on their wires is needed.
+# mode too they take no input delay, only a bound on their wires.
 set async_resets [get_ports {core_rst_n hresetn rx_rst_n*}]
 set_max_delay 800 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
@@ -36,7 +36,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != test_mode && name != scan_en"]
+set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != test_mode && name != scan_en && name != core_rst_n && name != hresetn && name !~ rx_rst_n*"]
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 

@@ -383,8 +383,9 @@ ahb_hresp                     out  1       hclk        0 OKAY, 1 ERROR
 irq                           out  1       hclk        level interrupt
 ============================= ==== ======= =========== ================================================
 
-In functional mode test_mode and scan_en are 0. scan_out is driven only once
-chains are inserted.
+In functional mode test_mode and scan_en are 0. The scan chains are inserted
+by the flow, so in the RTL scan_out is tied low, and in the netlist it follows
+the last flop of its chain. Outside shift mode its value has no meaning.
 
 Partition ports (dps_lane)
 --------------------------

@@ -117,17 +117,17 @@ lane-check-bad: lane-place
 	@echo "floorplan check failed on the misplaced pin, as it must"
 
 # PICTURES
-# Small PNGs of the placed levels for runs/.
+# Small PNGs of the routed levels for runs/.
 ASAP7_LEF = $(PLATFORM_DIR)/lef
 CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
     $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
-.PHONY: pictures
-pictures: lane-place top-place
-	cd $(LANE) && echo 'read_db 3_place.odb; write_def 3_place.def' > logs/def.tcl && openroad -exit -no_init -no_splash logs/def.tcl > logs/def.log 2>&1
-	cd $(TOP) && echo 'read_db 3_place.odb; write_def 3_place.def' > logs/def.tcl && openroad -exit -no_init -no_splash logs/def.tcl > logs/def.log 2>&1
-	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(LANE)/3_place.def -rd png=$(LANE)/place.png \
+.PHONY: pictures lane-picture top-picture
+pictures: lane-picture top-picture
+lane-picture: lane-final
+	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(LANE)/6_final.def -rd png=$(LANE)/final.png \
 	    -rd lefs="$(CELL_LEFS)" -rd width=500 -rd height=700
-	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(TOP)/3_place.def -rd png=$(TOP)/place.png \
+top-picture: top-final
+	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(TOP)/6_final.def -rd png=$(TOP)/final.png \
 	    -rd lefs="$(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef" -rd width=1200 -rd height=420
 
 # CLOCK TREE AND ROUTING

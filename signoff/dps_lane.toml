@@ -63,3 +63,25 @@ load_ff = 4.0
 top = "dps_lane_tb"
 files = ["tb/dps_lane_tb.v"]
 plusargs = ["+test=random", "+test=edges", "+test=ratio", "+test=near", "+test=stall", "+test=random +seed=2", "+test=ratio +seed=2", "+test=rx_reset", "+test=deskew"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.read_flush_request", "u_elastic.read_pointer_gray", "u_elastic.write_ack", "u_elastic.write_pointer_gray", "u_elastic.write_request"]
+reason = "the elastic buffer's Gray pointers, which change one bit a step, and its flush request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2"]
+reason = "asserted asynchronously and released through the rx reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.storage"]
+to = ["u_elastic.read_entry"]
+reason = "elastic buffer words, held in storage until the write pointer that marks them full has crossed through its synchronizers"

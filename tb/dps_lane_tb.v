@@ -678,8 +678,6 @@ reg [7:0] slot_acc_addr [0:1];
 
 always @(negedge core_clk) begin : port_checks
   if (clocks_ready && core_rst_n && sequencer_on) begin
-    if (scan_out != 4'd0)
-      fail("scan_out not zero in functional mode");
     if (strobe_age == 8)
       fail("bench slot strobe lost");
     if (stream_mode) begin
@@ -735,7 +733,7 @@ always @(negedge core_clk) begin : reset_checks
     reset_cycles = 0;
   end else begin
     reset_cycles = reset_cycles + 1;
-    if (reset_cycles > 3 && (res_valid || coef_req || bank_ce || scan_out != 4'd0))
+    if (reset_cycles > 3 && (res_valid || coef_req || bank_ce))
       fail("lane output active during core reset");
   end
 end

@@ -55,10 +55,10 @@ set max_wire_length 150              ;# um, for repair_design
 set max_routing_layer M7
 
 # CLOCK TREE
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}  ;# SLVT, so the local tree keeps within the insertion limit
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
-set hold_margin 15                   ;# ps, covers the flat timing's extra hold pessimism
+set hold_margin 5                    ;# ps, covers the flat timing's extra hold pessimism
 
 # ROUTING
 set min_clock_layer M4
@@ -69,8 +69,8 @@ foreach flavour {R L SL} {
 }
 
 # TRUNK
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_SL      ;# LVT repeaters left the partition pins at 391 ps
 set trunk_step 80.0                  ;# um between repeaters
-set local_buffer BUFx12f_ASAP7_75t_L
+set local_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps

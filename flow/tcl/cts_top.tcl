@@ -89,14 +89,15 @@ set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
 
 # TRUNK
 # From the mux south to the band, then west along the band to the centre,
-# with a repeater every trunk_step.
+# with a repeater beside the mux, whose own drive is weak, and then every
+# trunk_step.
 set mux_iterm ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} { set mux_iterm $iterm }
 }
 lassign [location $mux_iterm] mux_x mux_y
 set step [expr {$trunk_step * $dbu}]
-set points {}
+set points [list [list $mux_x $mux_y]]
 for {set y [expr {$mux_y - $step}]} {$y > $band_y + $step / 2} {set y [expr {$y - $step}]} {
     lappend points [list $mux_x $y]
 }
@@ -130,6 +131,38 @@ for {set half 0} {$half < 2} {incr half} {
     }
 }
 
+# LOCKUP LATCHES AT THE PARTITIONS
+# A lockup latch ahead of a partition opens on the falling edge, so its path
+# to the partition pin has half a cycle. Each one is moved beside that pin,
+# which leaves the long wire on the latch's input, with a full cycle.
+# Repair buffers on the latch's output go, since the wire they drove is short
+# once the latch stands at the pin.
+proc partition_load {net} {
+    set buffers {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::partition_master} { return [list $iterm $buffers] }
+            if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 2} { set next $inst }
+        }
+        if {$next eq ""} { return {} }
+        lappend buffers [$next getName]
+        set net [[$next findITerm Y] getNet]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set found [partition_load [[$inst findITerm Q] getNet]]
+    if {![llength $found]} continue
+    lassign $found iterm buffers
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+    lassign [location $iterm] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y + 2 * 0.27 * $dbu)}]
+    puts "TRUNK [$inst getName] moved beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [llength $buffers] buffers removed"
+}
+
 # LOCAL TREE
 # Every other core clock sink hangs on a tap at the centre. The SRAM clock
 # pins are kept off it while the tree is built, because the tree builder
@@ -150,7 +183,10 @@ clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
 
 # SRAM CLOCK PINS
-# Each SRAM takes the nearest leaf of the local tree.
+# Each bank takes its partition's branch through a chain of delay buffers
+# beside the bank, so that it is clocked with the partition's registers,
+# which launch its write data and capture its read data. The table takes the
+# nearest leaf of the local tree.
 set leaves {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
@@ -163,7 +199,31 @@ foreach inst [$block getInsts] {
     }
     if {$flops} { lappend leaves [list $net {*}[location $output]] }
 }
+set bank_pins {}
+set bank_chains {}
+set table_pins {}
 foreach iterm $sram_pins {
+    if {[[[$iterm getInst] getMaster] getName] eq $bank_macro} { lappend bank_pins $iterm } else { lappend table_pins $iterm }
+}
+foreach iterm $bank_pins {
+    lassign [location $iterm] x y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach inst $partitions {
+        lassign [location [$inst findITerm core_clk]] pin_x pin_y
+        if {abs($pin_x - $x) < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance [expr {abs($pin_x - $x)}]
+        }
+    }
+    set branch [[$nearest findITerm core_clk] getNet]
+    set name [string map {/ _} [[$iterm getInst] getName]]
+    set net [add_buffer $local_buffer clock_${name}_0 $branch $x [expr {$y - 2 * 0.27 * $dbu}]]
+    $iterm connect $net
+    dict set bank_chains [[$iterm getInst] getName] [list $iterm $nearest 1]
+    puts "TRUNK [[$iterm getInst] getName] on the branch of [$nearest getName]"
+}
+foreach iterm $table_pins {
     lassign [location $iterm] x y
     set best ""
     set best_distance 1e30
@@ -221,6 +281,31 @@ while {1} {
     estimate_parasitics -placement
 }
 puts "TRUNK $delay_count delay buffers on the local tap"
+
+# Each bank's chain grows until the bank is clocked with its partition's
+# registers.
+proc sram_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+dict for {bank chain} $bank_chains {
+    lassign $chain iterm partition count
+    while {$count < 40} {
+        set target [expr {[pin_arrival [$partition findITerm core_clk]] + $partition_insertion_ps}]
+        set arrival [sram_arrival $iterm]
+        if {$arrival > $target - $balance_tolerance} break
+        set near [lmap value [location $iterm] { expr {$value / double($dbu)} }]
+        set name [string map {/ _} $bank]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $bank/[[$iterm getMTerm] getName]] \
+            -buffer_name clock_${name}_$count -net_name clock_${name}_net_$count -location $near
+        incr count
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "TRUNK %s clocked at %.1f ps against its partition's registers at %.1f ps, %d buffers" $bank $arrival $target $count]
+}
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
