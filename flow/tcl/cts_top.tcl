@@ -134,7 +134,9 @@ for {set half 0} {$half < 2} {incr half} {
 # LOCKUP LATCHES AT THE PARTITIONS
 # A lockup latch ahead of a partition opens on the falling edge, so its path
 # to the partition pin has half a cycle. Each one is moved beside that pin,
-# which leaves the long wire on the latch's input, with a full cycle.
+# which leaves the long wire on the latch's input, with a full cycle, and is
+# clocked from the partition's branch, so that it opens half a cycle before the
+# partition's registers capture rather than after the top's far registers.
 # Repair buffers on the latch's output go, since the wire they drove is short
 # once the latch stands at the pin.
 proc partition_load {net} {
@@ -160,6 +162,9 @@ foreach inst [$block getInsts] {
     if {[llength $buffers]} { remove_buffers {*}$buffers }
     lassign [location $iterm] x y
     $inst setLocation [expr {round($x)}] [expr {round($y + 2 * 0.27 * $dbu)}]
+    set clock_pin [$inst findITerm CLK]
+    set local_sinks [lsearch -all -inline -not -exact $local_sinks $clock_pin]
+    $clock_pin connect [[[$iterm getInst] findITerm core_clk] getNet]
     puts "TRUNK [$inst getName] moved beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [llength $buffers] buffers removed"
 }
 

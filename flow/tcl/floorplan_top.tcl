@@ -98,7 +98,9 @@ for {set n 0} {$n < 8} {incr n} {
         -pin_names [pin_names [list rx_clk$n rx_rst_n$n lane${n}_data* lane${n}_ctrl]]
 }
 set_io_pin_constraint -region top:[expr {$die_width - $entry_span}]-$die_width -pin_names [pin_names $entry_pins]
-set_io_pin_constraint -region right:* -pin_names [pin_names {ahb_* hclk hresetn irq}]
+# The east pins stay above the partition row, whose last partition leaves
+# only the edge margin free beside it.
+set_io_pin_constraint -region right:[expr {$top_strip + $lane_height + $top_band}]-$die_height -pin_names [pin_names {ahb_* hclk hresetn irq}]
 set_io_pin_constraint -region top:[expr {0.25 * $die_width}]-[expr {$die_width - $entry_span}] \
     -pin_names [pin_names {m_axis_* frame_sync scan_in* scan_out*}]
 place_pins -hor_layers [dict get $pin_layers east] -ver_layers [dict get $pin_layers north] \
