@@ -125,10 +125,11 @@ CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_
 pictures: lane-picture top-picture
 lane-picture: lane-final
 	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(LANE)/6_final.def -rd png=$(LANE)/final.png \
-	    -rd lefs="$(CELL_LEFS)" -rd width=500 -rd height=700
+	    -rd lefs="$(CELL_LEFS)" -rd layers="M3 M4" -rd width=350 -rd height=500
 top-picture: top-final
 	klayout -zz -r $(PROJECT_DIR)/scripts/layout_png.py -rd def_file=$(TOP)/6_final.def -rd png=$(TOP)/final.png \
-	    -rd lefs="$(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef" -rd width=1200 -rd height=420
+	    -rd lefs="$(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef" \
+	    -rd layers="M5 M6 M7 OUTLINE" -rd width=1200 -rd height=420
 
 # CLOCK TREE AND ROUTING
 CORNER_LIBS = $(TCL)/libs_corners.tcl
