@@ -65,7 +65,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # One chain starts on an AHB register, so its scan input reaches an hclk flop.
 # That flop takes its scan input only in shift mode, where scan_clk clocks
 # both ends, so the functional crossing from the port is not timed for setup.
-set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+# Before the chains are stitched the scan inputs drive nothing.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
+if {[llength $scan_loads]} {
+    set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+}
 
 # AHB-LITE
 set ahb_outside [at_mean_arrival hclk]
