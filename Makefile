@@ -3,10 +3,14 @@ export BUILD
 
 .PHONY: all ci model model-tests cases bench-lane bench-top early signoff
 
-all: lane-place top-place
+all: views
 
 ci:
 	bash scripts/ci.sh
+
+# Every level to GDS, sign-off and the own checks; hours, outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 # MODELS AND CASES
 model:

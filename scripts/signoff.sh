@@ -1,0 +1,64 @@
+#!/bin/bash
+# Rebuilds both levels to GDS, runs sign-off on each and the own checks, and
+# prints one closing line with the counts. Runs for hours, outside CI.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/signoff-logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" >"$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+        tail -n 20 "$LOGS/$name.log"
+    fi
+}
+
+# Sign-off passes only on SIGNOFF PASS; OPEN counts as a miss here.
+verdict() {
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
+}
+
+# LAYOUT
+step lane_layout make BUILD="$BUILD" lane-final lane-abstract
+step top_layout make BUILD="$BUILD" top-final bump-sources
+step views make BUILD="$BUILD" views
+
+# SIGN-OFF, PARTITION FIRST
+step lane_signoff verdict "$LOGS/lane_signoff.out" signoff run signoff/dps_lane.toml --record -j 4
+step top_signoff verdict "$LOGS/top_signoff.out" signoff run signoff/horcajo_dps.toml --record -j 4
+
+# OWN CHECKS
+step scan_shift_lane make BUILD="$BUILD" scan-shift-lane
+step scan_shift_top make BUILD="$BUILD" scan-shift-top
+step four_state_lane make BUILD="$BUILD" four-state-lane
+step four_state_top make BUILD="$BUILD" four-state-top
+step gray_report make BUILD="$BUILD" gray-report
+step flat_timing make BUILD="$BUILD" flat-timing
+step flat_clocks make BUILD="$BUILD" flat-clocks
+step slvt_share make BUILD="$BUILD" slvt-share
+
+# OWN CHECKS ON BAD INPUTS
+for check in scan-shift four-state gray-report flat-timing flat-clocks slvt-share; do
+    step "${check}_bad" make BUILD="$BUILD" "$check-bad"
+done
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
