@@ -80,4 +80,22 @@ the whole east edge, and lane 7's partition leaves only the 1.2 um edge margin
 beside it, so the pins there had no room to leave. The east pins are now held
 to the edge above the partition row.
 
+A second run at commit 454d39a, with the pins moved and the lockup latches
+clocked from their partitions' branches, met setup after the tree (WNS 0.00
+ps, hold +4.9 ps) and routed globally with no overflow::
+
+   Total    9676114   976875     10.10%    0 / 0 / 0
+
+Its repair on the routed wires then found 1,902 hold misses, the worst -2.1
+ns, all on AHB registers::
+
+   507.75 1139.16  136.75  209.34 ^ clone_1_u_clock_entry/u_ahb_clock_mux/_4_/Y (AO21x2_ASAP7_75t_L)
+          6431.24 2141.24 2387.59 ^ u_ahb_regs/subframes[0]$_SDFFE_PN1P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Setup repair at placement had cloned the hclk mux, and the clone drove the
+AHB registers directly. The tree stage looks for the trees under the muxes by
+name and so built none there (``Clock net "ahb_clock" has 2 sinks``). The
+placement estimate hid the 6 ns slew. The run was stopped, and the clock muxes
+are now marked dont_touch at the floorplan.
+
 Not run: detailed routing, extraction and sign-off of the top.
