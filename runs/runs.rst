@@ -2,8 +2,11 @@ Runs
 ====
 
 Every figure is at SS (0.63 V, 100 C) with the 5% derate, the specification's
-uncertainties and the scan flops in. Clocks are ideal before the clock tree, and
-every figure is an estimate until routing. Top figures also rest on
+uncertainties and the scan flops in, and hold is at the worst corner. Clocks are
+ideal before the clock tree, and every figure is an estimate until routing.
+In lane-signoff-1 the setup and func hold figures are sign-off's, and the
+hold figure marked sh. is shift mode. top-route-1 gives the tree stage's timing and the
+overflow of its two global routes. Top figures also rest on
 the lane's timing view written from its placed database and on the
 typical-only SRAM views.
 
@@ -13,6 +16,9 @@ run            level          stage reached    WNS (ps)  TNS (ps) hold (ps) over
 lane-place-1   dps_lane       detailed place   +189      0        +38       not routed \-    3,963 um2 cells, 58.1%
 top-place-1    horcajo_dps    detailed place   +3.6      0        +38       not routed \-    70,711 um2 incl. macros, 55%
 lane-cts-1     dps_lane       clock tree       +174      0        +15       not routed \-    4,311 um2 cells, 63%
+lane-route-1   dps_lane       GDS              +69.5     0        +2.0      0          0     4,465 um2 cells, 65%
+lane-signoff-1 dps_lane       sign-off (OPEN)  +65.7     0        -369 sh.  0          0     4,433 um2 cells, 65.2%
+top-route-1    horcajo_dps    global route     -31       -31      +5.0      280; 0     \-    71,471 um2 with macros
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -22,3 +28,6 @@ Records:
 - mutants-1.rst: first mutant runs at both levels
 - lane-cts-1.rst: first clock tree of dps_lane
 - assertions-1.rst: the design's own assertions seen to fire
+- lane-route-1.rst: the lane routed to GDS, repairs at SS and FF
+- lane-signoff-1.rst: the lane's first full sign-off runs
+- top-route-1.rst: the top's clock trunk and its first global routes
