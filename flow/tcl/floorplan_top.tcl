@@ -82,10 +82,6 @@ foreach pattern $entry_cells {
 }
 puts "FLOORPLAN $held clock entry cells held at the northeast corner"
 
-# The repairs must not clone or resize the clock muxes, or the trees start
-# from copies that the clock tree stage does not know.
-set_dont_touch [get_cells {u_clock_entry/u_core_clock_mux/* u_clock_entry/u_ahb_clock_mux/*}]
-
 # PINS
 # Each lane's ports take the stretch of the south edge under their own
 # partition, and the clock entry the east end of the north edge.
@@ -115,5 +111,10 @@ source $::env(PROJECT_DIR)/flow/tcl/taps.tcl
 
 # POWER
 source $::env(PROJECT_DIR)/flow/tcl/pdn_top.tcl
+
+# The repairs must not clone or resize the clock muxes, or the trees start
+# from copies that the clock tree stage does not know. Supplies come first,
+# because global_connect skips dont_touch cells.
+set_dont_touch [get_cells {u_clock_entry/u_core_clock_mux/* u_clock_entry/u_ahb_clock_mux/*}]
 
 write_db $::env(OUTPUT)
