@@ -19,6 +19,7 @@ lane-cts-1     dps_lane       clock tree       +174      0        +15       not 
 lane-route-1   dps_lane       GDS              +69.5     0        +2.0      0          0     4,465 um2 cells, 65%
 lane-signoff-1 dps_lane       sign-off (OPEN)  +65.7     0        -369 sh.  0          0     4,433 um2 cells, 65.2%
 top-route-1    horcajo_dps    global route     -31       -31      +5.0      280; 0     \-    71,471 um2 with macros
+top-route-2    horcajo_dps    global route     0.00      0        +4.9      0          \-    no AHB tree
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -31,3 +32,4 @@ Records:
 - lane-route-1.rst: the lane routed to GDS, repairs at SS and FF
 - lane-signoff-1.rst: the lane's first full sign-off runs
 - top-route-1.rst: the top's clock trunk and its first global routes
+- top-route-2.rst: the AHB tree that the tree builder leaves unbuilt

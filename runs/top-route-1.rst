@@ -92,10 +92,9 @@ ns, all on AHB registers::
    507.75 1139.16  136.75  209.34 ^ clone_1_u_clock_entry/u_ahb_clock_mux/_4_/Y (AO21x2_ASAP7_75t_L)
           6431.24 2141.24 2387.59 ^ u_ahb_regs/subframes[0]$_SDFFE_PN1P_/CLK (SDFHx1_ASAP7_75t_L)
 
-Setup repair at placement had cloned the hclk mux, and the clone drove the
-AHB registers directly. The tree stage looks for the trees under the muxes by
-name and so built none there (``Clock net "ahb_clock" has 2 sinks``). The
-placement estimate hid the 6 ns slew. The run was stopped, and the clock muxes
-are now marked dont_touch at the floorplan.
+A clone of the hclk mux drove the AHB registers directly, and the tree stage
+had built no tree there (``Clock net "ahb_clock" has 2 sinks``). The placement
+estimate hid the 6 ns slew. The run was stopped. top-route-2 follows the clone
+to the tree builder itself.
 
 Not run: detailed routing, extraction and sign-off of the top.

@@ -15,6 +15,7 @@ unset_case_analysis [get_ports scan_en]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
 proc location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
@@ -182,8 +183,24 @@ foreach iterm $local_sinks {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set ahb_net [get_nets -of_objects [get_pins -of_objects [get_cells u_clock_entry/u_ahb_clock_mux/*] -filter "direction == output"]]
-foreach net $ahb_net { lappend tree_nets [get_full_name $net] }
+
+# AHB TREE
+# The AHB registers hang on a tap beside the hclk mux, as the top's other
+# registers do on theirs. Given the mux's own output, the tree builder cloned
+# the mux and left the registers on the clone with no tree.
+set ahb_root [$block findNet ahb_clock]
+set ahb_sinks {}
+foreach iterm [$ahb_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set ahb_driver $iterm
+    } else {
+        lappend ahb_sinks $iterm
+    }
+}
+foreach iterm $ahb_sinks { $iterm disconnect }
+set ahb_net [add_buffer $local_buffer clock_ahb_tap $ahb_root {*}[location $ahb_driver]]
+foreach iterm $ahb_sinks { $iterm connect $ahb_net }
+lappend tree_nets [$ahb_net getName]
 clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
 
@@ -321,6 +338,24 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_clock_nets
+
+# Nothing can be inserted ahead of the dont_touch clock muxes, so the repairs
+# here and after routing must leave the clock ports' nets into them alone,
+# through any port buffers. The tree builder and repair_clock_nets, which stop
+# on a dont_touch net, still need them free.
+proc hold_clock_net {net} {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            hold_clock_net [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach port {core_clk scan_clk hclk} {
+    hold_clock_net [[$block findBTerm $port] getNet]
+}
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,8 +13,9 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 
 The design is not signed off. dps_lane is routed to GDS with no router or DRC
 violation and has had a full sign-off run: 22 checks pass and four stay open
-(signoff/pending). horcajo_dps has its clock trunk; its first global route
-failed on pin congestion at the east edge, whose fix is in the next run.
+(signoff/pending). horcajo_dps has its clock trunk and routes globally with no
+overflow, but the tree builder leaves the AHB registers on a clone of their
+tap with no tree (top-route-2), so the top is not routed yet.
 
 ## Targets and results
 
@@ -29,8 +30,8 @@ estimates.
 | core_clk setup, dps_lane | WNS >= 0 at 1.0 GHz | +65.7 ps (SS), +177 ps (FF), extracted | lane-signoff-1 |
 | hold, dps_lane, func | >= 0 at every corner | +3.9 ps (SS), +2.0 ps (FF) | lane-signoff-1 |
 | hold, dps_lane, shift | >= 0 | -369 ps on 49 input paths (open) | lane-signoff-1 |
-| core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | -31 ps after the tree, a lockup latch's scan path (placement RC, estimate) | top-route-1 |
-| core_clk insertion across levels | under 595 ps | partition registers 536 ps, top registers 533 ps (placement RC, estimate) | top-route-1 |
+| core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | 0.00 ps after the tree (placement RC, estimate; the AHB tree is missing) | top-route-2 |
+| core_clk insertion across levels | under 595 ps | partition registers 537 ps, top registers 543 ps (placement RC, estimate) | top-route-2 |
 | core_clk skew across levels | under 100 ps | not measured flat yet | \- |
 | rx_clk insertion and skew | under 350 ps, under 80 ps | 136 ps mean arrival in the lane | lane-signoff-1 |
 | Gray buses | delay under 800 ps, skew under 150 ps | 128.5 ps and 43.2 ps (SS), 66.2 ps and 21.4 ps (FF) | gray-report-lane on lane-signoff-1 |
@@ -65,8 +66,9 @@ flat clocks and SLVT share, each seen to fail on a bad input.
 
 Open (signoff/pending lists the sign-off items):
 
-- the top's routing, GDS and full sign-off run, and with them flat timing and
-  flat clock skew across the levels
+- the AHB clock tree at the top, which the tree builder leaves unbuilt
+- the top's routing, GDS and full sign-off run, and with them flat timing, flat
+  clock skew, the bump feed points and the top's hand-off views
 - gate simulation, where the RTL assertions fire before the reset has acted
   from an all-ones start
 - lane hold in shift mode on its inputs, and buffers on the lane's input
