@@ -36,7 +36,10 @@ CTS-0065. On routed wires the registers' clock slew reaches 6.4 ns::
    [INFO RSZ-0046] Found 1902 endpoints with hold violations.
 
 The placement estimate hides it: the tree stage reports setup WNS 0.00 ps and
-hold +4.9 ps. The cause of the clone is not found yet. The next step is to
+hold +4.9 ps. The cause of the clone is not found yet. The AHB net's sinks are 699 SDFHx1,
+5 DFFHQNx1, 2 DFFASRHQNx1 and three lockup latches, and a trial that held the
+latches off the tree until it was built still showed the clone, so the
+latches are not the cause. The next step is to
 build the AHB tree in a session of its own before the core trunk, or to find
 which of the AHB sinks makes the tree builder split the net.
 
