@@ -6,25 +6,7 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "=== $name"
-    if "$@" >"$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-        tail -n 40 "$LOGS/$name.log"
-    fi
-}
+source scripts/steps.sh
 
 # signoff's verdict line must be PARTIAL or better; the exit code alone passes OPEN too
 verdict() {
@@ -47,6 +29,4 @@ step lane_abstract make BUILD="$BUILD" LANE_VIEW_FROM=place lane-abstract
 step top_synth make BUILD="$BUILD" top-synth
 step top_early verdict "$LOGS/top_early.out" signoff run signoff/horcajo_dps.toml --early "$BUILD/horcajo_dps/1_synth.v"
 
-echo "failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

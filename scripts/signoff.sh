@@ -7,25 +7,7 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 LOGS=$BUILD/signoff-logs
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "=== $name"
-    if "$@" >"$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-        tail -n 20 "$LOGS/$name.log"
-    fi
-}
+source scripts/steps.sh
 
 # Sign-off passes only on SIGNOFF PASS; OPEN counts as a miss here.
 verdict() {
@@ -59,6 +41,4 @@ for check in scan-shift four-state gray-report flat-timing flat-clocks slvt-shar
     step "${check}_bad" make BUILD="$BUILD" "$check-bad"
 done
 
-echo "failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
