@@ -117,8 +117,14 @@ module dps_coef_table (
         end
     end
 
-    always @(posedge clk) if (reset_n) assert ((coef_req & (coef_req - 8'd1)) == 8'd0);
-    always @(posedge clk) if (reset_n) assert (!((|coef_req) && access_enable));
-    always @(posedge clk) if (reset_n) assert (coef_valid == request_check_2);
+    // The checks are armed once a reset has been seen, since reset_n comes
+    // from a register and may start high before any reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) if (!reset_n) checks_armed <= 1'b1;
+
+    always @(posedge clk) if (reset_n && checks_armed) assert ((coef_req & (coef_req - 8'd1)) == 8'd0);
+    always @(posedge clk) if (reset_n && checks_armed) assert (!((|coef_req) && access_enable));
+    always @(posedge clk) if (reset_n && checks_armed) assert (coef_valid == request_check_2);
 
 endmodule

@@ -178,11 +178,16 @@ module dps_elastic_buffer (
     reg       read_running_last;
     wire [3:0] write_pointer_change = write_pointer_at_read ^ write_pointer_last;
 
+    // Armed once a read side reset has been seen, as the check's own
+    // registers may start in any state.
+    reg        checks_armed = 1'b0;
+
     always @(posedge read_clk) begin
         write_pointer_last <= write_pointer_at_read;
         read_running_last <= read_running;
+        if (!read_rst_n) checks_armed <= 1'b1;
     end
 
-    always @(posedge read_clk) if (read_running && read_running_last) assert ((write_pointer_change & (write_pointer_change - 4'd1)) == 4'd0);
+    always @(posedge read_clk) if (checks_armed && read_running && read_running_last) assert ((write_pointer_change & (write_pointer_change - 4'd1)) == 4'd0);
 
 endmodule
