@@ -134,9 +134,12 @@ top-picture: top-final
 # CLOCK TREE AND ROUTING
 CORNER_LIBS = $(TCL)/libs_corners.tcl
 .PHONY: lane-cts lane-route lane-final
+LANE_SHIFT_SDC = $(PROJECT_DIR)/constraints/dps_lane.shift.sdc
 lane-cts: lane-place
-	@$(STAGE) $(LANE)/4_cts.odb "$(call openroad_stage,dps_lane,cts.tcl,4_cts,INPUT=3_place.odb OUTPUT=4_cts.odb SDC=$(LANE_SDC))" \
+	@$(STAGE) $(LANE)/4_cts_tree.odb "$(call openroad_stage,dps_lane,cts.tcl,4_cts,INPUT=3_place.odb OUTPUT=4_cts_tree.odb SDC=$(LANE_SDC))" \
 	    $(LANE)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) $(CORNER_LIBS) $(TCL)/cts.tcl
+	@$(STAGE) $(LANE)/4_cts.odb "$(call openroad_stage,dps_lane,hold_shift.tcl,4_hold_shift,INPUT=4_cts_tree.odb OUTPUT=4_cts.odb SDC=$(LANE_SHIFT_SDC))" \
+	    $(LANE)/4_cts_tree.odb $(LANE_SHIFT_SDC) $(LANE_SETTINGS) $(CORNER_LIBS) $(TCL)/hold_shift.tcl
 
 lane-route: lane-cts
 	@$(STAGE) $(LANE)/5_1_grt.odb "$(call openroad_stage,dps_lane,route_global.tcl,5_1_grt,INPUT=4_cts.odb OUTPUT=5_1_grt.odb SDC=$(LANE_SDC))" \
@@ -162,9 +165,12 @@ stream = cd $(1) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --t
 
 # TOP CLOCK TREE AND ROUTING
 .PHONY: top-cts top-route top-final bump-sources
+TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/horcajo_dps.shift.sdc
 top-cts: top-place lane-final
-	@$(STAGE) $(TOP)/4_cts.odb "$(call openroad_stage,horcajo_dps,cts_top.tcl,4_cts,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=3_place.odb OUTPUT=4_cts.odb SDC=$(TOP_SDC))" \
+	@$(STAGE) $(TOP)/4_cts_tree.odb "$(call openroad_stage,horcajo_dps,cts_top.tcl,4_cts,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=3_place.odb OUTPUT=4_cts_tree.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/3_place.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/cts_top.tcl
+	@$(STAGE) $(TOP)/4_cts.odb "$(call openroad_stage,horcajo_dps,hold_shift.tcl,4_hold_shift,$(TOP_ENV) INPUT=4_cts_tree.odb OUTPUT=4_cts.odb SDC=$(TOP_SHIFT_SDC))" \
+	    $(TOP)/4_cts_tree.odb $(TOP_SHIFT_SDC) $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/hold_shift.tcl
 
 top-route: top-cts
 	@$(STAGE) $(TOP)/5_1_grt.odb "$(call openroad_stage,horcajo_dps,route_global.tcl,5_1_grt,$(TOP_ENV) INPUT=4_cts.odb OUTPUT=5_1_grt.odb SDC=$(TOP_SDC))" \

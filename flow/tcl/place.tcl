@@ -11,6 +11,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $::env(DONT_USE)
 
+# PORT BUFFERS
+# Each switching port meets a buffer, so that the level's ports see one known
+# load and drive. Clock ports keep their tree's root buffer, and the test mode
+# input, held by case analysis in every mode, is left as it is.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 # A macro's output pin has no capacitance limit in its view, so long wires
