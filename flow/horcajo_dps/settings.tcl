@@ -74,3 +74,4 @@ set trunk_step 80.0                  ;# um between repeaters
 set local_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps
+set ahb_reset_sync {u_clock_entry/u_ahb_reset_sync/*}  ;# moved to the AHB registers before the tree

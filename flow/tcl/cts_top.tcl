@@ -185,24 +185,49 @@ foreach iterm $local_sinks {
 }
 
 # AHB TREE
-# The AHB registers hang on a tap beside the hclk mux, as the top's other
-# registers do on theirs. Given the mux's own output, the tree builder cloned
-# the mux and left the registers on the clone with no tree.
+# The AHB registers hang on a tap of their own at their centroid. The AHB
+# reset synchronizer, placed beside the hclk mux near hresetn, moves beside the
+# tap, next to the registers that it resets, so that the net's sinks form one
+# cluster. Given a tap beside the mux, 300 um from most of its sinks, the tree
+# builder cloned the tap towards them and left the clone's net with no tree.
 set ahb_root [$block findNet ahb_clock]
 set ahb_sinks {}
+set ahb_sum_x 0.0
+set ahb_sum_y 0.0
+set ahb_count 0
 foreach iterm [$ahb_root getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set ahb_driver $iterm
-    } else {
-        lappend ahb_sinks $iterm
-    }
+    if {[$iterm isOutputSignal]} continue
+    lappend ahb_sinks $iterm
+    if {[string match $ahb_reset_sync [[$iterm getInst] getName]]} continue
+    lassign [location $iterm] x y
+    set ahb_sum_x [expr {$ahb_sum_x + $x}]
+    set ahb_sum_y [expr {$ahb_sum_y + $y}]
+    incr ahb_count
+}
+set ahb_x [expr {$ahb_sum_x / $ahb_count}]
+set ahb_y [expr {$ahb_sum_y / $ahb_count}]
+set moved 0
+foreach iterm $ahb_sinks {
+    set inst [$iterm getInst]
+    if {![string match $ahb_reset_sync [$inst getName]]} continue
+    $inst setLocation [expr {round($ahb_x)}] [expr {round($ahb_y + (2 + $moved) * 0.27 * $dbu)}]
+    incr moved
 }
 foreach iterm $ahb_sinks { $iterm disconnect }
-set ahb_net [add_buffer $local_buffer clock_ahb_tap $ahb_root {*}[location $ahb_driver]]
+set ahb_net [add_buffer $local_buffer clock_ahb_tap $ahb_root $ahb_x $ahb_y]
 foreach iterm $ahb_sinks { $iterm connect $ahb_net }
 lappend tree_nets [$ahb_net getName]
+puts [format "TRUNK AHB tap at (%.1f, %.1f) um for %d sinks, %d reset synchronizer flops moved beside it" \
+    [expr {$ahb_x / $dbu}] [expr {$ahb_y / $dbu}] [llength $ahb_sinks] $moved]
 clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
+
+# A net that the tree builder clones is left without a tree: stop here.
+foreach net [$block getNets] {
+    if {[string match clonenet_* [$net getName]]} {
+        error "CHECK the tree builder cloned a clock driver: [$net getName] with [llength [$net getITerms]] pins"
+    }
+}
 
 # SRAM CLOCK PINS
 # Each bank takes its partition's branch through a chain of delay buffers
