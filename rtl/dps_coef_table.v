@@ -117,11 +117,16 @@ module dps_coef_table (
         end
     end
 
-    // The checks are armed once a reset has been seen, since reset_n comes
-    // from a register and may start high before any reset has acted.
-    reg checks_armed = 1'b0;
+    // The checks are armed once reset_n has been low for four cycles in a
+    // row. reset_n comes from a two-flop synchronizer, whose own start state
+    // can give a low pulse of up to two cycles before any reset has acted.
+    reg [2:0] reset_cycles = 3'd0;
+    wire      checks_armed = (reset_cycles == 3'd4);
 
-    always @(posedge clk) if (!reset_n) checks_armed <= 1'b1;
+    always @(posedge clk) begin
+        if (!checks_armed)
+            reset_cycles <= reset_n ? 3'd0 : reset_cycles + 3'd1;
+    end
 
     always @(posedge clk) if (reset_n && checks_armed) assert ((coef_req & (coef_req - 8'd1)) == 8'd0);
     always @(posedge clk) if (reset_n && checks_armed) assert (!((|coef_req) && access_enable));

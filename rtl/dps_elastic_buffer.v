@@ -178,14 +178,17 @@ module dps_elastic_buffer (
     reg       read_running_last;
     wire [3:0] write_pointer_change = write_pointer_at_read ^ write_pointer_last;
 
-    // Armed once a read side reset has been seen, as the check's own
-    // registers may start in any state.
-    reg        checks_armed = 1'b0;
+    // Armed once read_rst_n has been low for four cycles in a row, as the
+    // check's own registers may start in any state, and the reset's
+    // synchronizer can give a short low pulse from its own start state.
+    reg  [2:0] reset_cycles = 3'd0;
+    wire       checks_armed = (reset_cycles == 3'd4);
 
     always @(posedge read_clk) begin
         write_pointer_last <= write_pointer_at_read;
         read_running_last <= read_running;
-        if (!read_rst_n) checks_armed <= 1'b1;
+        if (!checks_armed)
+            reset_cycles <= read_rst_n ? 3'd0 : reset_cycles + 3'd1;
     end
 
     always @(posedge read_clk) if (checks_armed && read_running && read_running_last) assert ((write_pointer_change & (write_pointer_change - 4'd1)) == 4'd0);

@@ -71,8 +71,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic.read_flush_request", "u_elastic.read_pointer_gray", "u_elastic.write_ack", "u_elastic.write_pointer_gray", "u_elastic.write_request"]
-reason = "the elastic buffer's Gray pointers, which change one bit a step, and its flush request and acknowledge levels, each through a two-flop synchronizer"
+from = ["u_elastic.read_flush_request", "u_elastic.read_pointer_gray", "u_elastic.read_pointer[3]", "u_elastic.write_ack", "u_elastic.write_pointer_gray", "u_elastic.write_request"]
+reason = "the elastic buffer's Gray pointers, which change one bit a step, and its flush request and acknowledge levels, each through a two-flop synchronizer; the read pointer's top bit equals its Gray code's top bit, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "reset"

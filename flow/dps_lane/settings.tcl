@@ -55,6 +55,7 @@ set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5                ;# 19 ohm/um, against 51 in the platform's estimate
 set hold_margin 10                   ;# ps, covers the flat timing's extra hold (4 to 6 ps worse than the lane alone)
+set shift_hold_margin 20             ;# ps, hold repair in shift mode, on scan and input paths with wide setup slack
 
 # ROUTING
 set min_clock_layer M4

@@ -59,6 +59,7 @@ set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}  ;#
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
 set hold_margin 5                    ;# ps, covers the flat timing's extra hold pessimism
+set shift_hold_margin 20             ;# ps, hold repair in shift mode, on scan and input paths with wide setup slack
 
 # ROUTING
 set min_clock_layer M4

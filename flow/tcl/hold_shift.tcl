@@ -21,7 +21,10 @@ puts "SHIFT HOLD BEFORE"
 report_worst_slack -min
 report_tns -min
 
-repair_timing -hold -hold_margin $hold_margin
+# Shift-only paths have ten cycles of setup, so they take a wider hold margin,
+# which global routing cannot take away (scan_in[2] was 2.4 ps short at FF
+# after routing with the functional margin).
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -11,10 +11,19 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $::env(DONT_USE)
 
+# TIE CELLS
+# One tie cell for each load, beside it. A single TIELOx1 with 40 loads
+# across the solver broke the slew limit at the fast corner (363 ps).
+foreach tie_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 0.5 $tie_port
+}
+
 # PORT BUFFERS
 # Each switching port meets a buffer, so that the level's ports see one known
-# load and drive. Clock ports keep their tree's root buffer, and the test mode
-# input, held by case analysis in every mode, is left as it is.
+# load and drive. Clock ports keep their tree's root buffer. The test mode
+# input is freed from its case analysis while ports and wires are repaired,
+# since a net held constant is neither buffered nor repaired.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 
 # REPAIR
@@ -22,6 +31,7 @@ estimate_parasitics -placement
 # A macro's output pin has no capacitance limit in its view, so long wires
 # from the partitions are buffered by length as well as by slew.
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT

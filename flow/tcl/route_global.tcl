@@ -20,11 +20,19 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file reports/congestion_repair_design.rpt
+# The test mode net is freed from its case analysis while wires are repaired,
+# as at placement, and long wires from the partitions' pins are buffered by
+# length, since their views give no capacitance limit.
+proc repair_wires {report} {
+    unset_case_analysis [get_ports test_mode]
+    estimate_parasitics -global_routing
+    repair_design -max_wire_length $::max_wire_length
+    set_case_analysis 0 [get_ports test_mode]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file reports/$report.rpt
+}
+repair_wires congestion_repair_design
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -32,6 +40,15 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
+
+# Hold buffers on long wires broke the slew limit (hold12006 at 414 ps at the
+# top), so wires are repaired once more, and hold after them.
+repair_wires congestion_repair_design_2
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file reports/congestion_repair_timing_2.rpt
 
 check_placement -verbose
 
