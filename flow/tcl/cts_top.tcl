@@ -287,8 +287,10 @@ foreach iterm $table_pins {
 }
 
 # NON-DEFAULT RULE
-# Double width and double spacing on the trunk and its tree.
-create_ndr -name trunk_rule -spacing *2 -width *2
+# Double spacing on the trunk and its tree, and double width on M6 and M7,
+# where the trunk runs. At double width on M5 the detailed router left 39
+# shapes that break the layer's rectangles-only rule (DRT, Rect Only).
+create_ndr -name trunk_rule -spacing *2 -width {M6 *2 M7 *2}
 foreach net $trunk_nets { assign_ndr -ndr trunk_rule -net [$net getName] }
 
 set_propagated_clock [all_clocks]
