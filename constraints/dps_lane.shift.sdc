@@ -11,6 +11,18 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# SYNCHRONIZER FIRST STAGES
+# In shift mode the shift clock reaches both sides of the elastic buffer, so
+# its crossings become paths of one clock, and the rx side is clocked about
+# 370 ps after the core side. The first stages of the pointer and handshake
+# synchronizers are on no scan chain, and their outputs reach only the second
+# stages, which load their scan inputs while scan_en is held at 1. What a first
+# stage takes in shift mode therefore reaches no chain and no output, and its
+# hold check guards nothing. Left in, the shift-mode hold repair put up to
+# 260 ps of delay on some read pointer bits (skew 258.6 ps at SS, against the
+# Gray bus limit of 150 ps). Setup stays timed.
+set_false_path -hold -to [get_pins {u_elastic/*sync*/stage1*/D}]
+
 # ASYNCHRONOUS INPUTS
 # rx_rst_n is asserted asynchronously and released through the lane's reset
 # synchronizer in every mode, so in shift mode too it takes no input delay,
