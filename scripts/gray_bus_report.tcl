@@ -106,18 +106,19 @@ foreach pin [all_registers -clock_pins] {
 # Clocks at the pins are known once the arrivals are found.
 report_worst_slack -max > /dev/null
 
-set gray_registers {}
-set synchronizers {}
+# Each bus is found from its synchronizers' first stages, named
+# g_NAME_pointer_sync[BIT].u_sync/stage1, and each bit's launching register
+# from the first stage's fan-in in the other clock domain. Synthesis may keep
+# one register for a Gray bit and a binary bit of equal value (the read
+# pointer's top bit), so the launching registers are not found by name.
+set first_stages {}
 foreach register [all_registers -cells] {
     set name [get_full_name $register]
-    if {[string match *pointer_gray* $name]} {
-        lappend gray_registers $register
-    } elseif {[string match *_pointer_sync* $name]} {
-        lappend synchronizers $register
+    if {[regexp {^(.*?)g_([A-Za-z_]*pointer)_sync\[([0-9]+)\]\.u_sync/stage1} $name -> prefix base bit]} {
+        lappend first_stages [list $register $prefix $base $bit]
     }
 }
-if {![llength $gray_registers]} { session_fail "no register named *pointer_gray*" }
-if {![llength $synchronizers]} { session_fail "no register named *_pointer_sync*" }
+if {![llength $first_stages]} { session_fail "no synchronizer named g_*pointer_sync\[N\].u_sync/stage1" }
 
 # Every lane copy must show its buses.
 foreach instance $lane_instances {
@@ -127,32 +128,33 @@ foreach instance $lane_instances {
 # DELAYS
 # The crossings have a hold false path, so the early delays come from the
 # unconstrained search.
-foreach register $gray_registers {
-    set name [get_full_name $register]
-    if {![regexp {^(.*?)([A-Za-z_]*pointer_gray)\[([0-9]+)\]} $name -> prefix base bit]} {
-        session_fail "no bit index in $name"
-    }
+foreach entry $first_stages {
+    lassign $entry first_stage prefix base bit
+    set stage_name [get_full_name $first_stage]
     set copy [string trimright [lindex [split $prefix /] 0] /]
     if {![llength $lane_instances]} { set copy "" }
-    set bus "$copy|[string trimleft [string range $prefix [string length $copy] end] /]$base"
-    set clock_pin [dict get $clock_pins $name]
+    set bus "$copy|[string trimleft [string range $prefix [string length $copy] end] /]${base}_gray"
+    set capture_clocks [clock_names [dict get $clock_pins $stage_name]]
+    if {![llength $capture_clocks]} { session_fail "no clock reaches $stage_name" }
 
-    # The first stages are the synchronizers in the other clock domain. Scan
-    # paths into second stages of the same domain are left out.
-    set launch_clocks [clock_names $clock_pin]
-    set first_stages {}
-    foreach synchronizer $synchronizers {
-        set capture_clocks [clock_names [dict get $clock_pins [get_full_name $synchronizer]]]
-        if {![llength $capture_clocks]} { session_fail "no clock reaches [get_full_name $synchronizer]" }
+    # Launching registers: registers in the fan-in of the D pin whose clocks
+    # differ from the first stage's.
+    set launches {}
+    foreach pin [get_fanin -to [get_pins $stage_name/D] -flat -startpoints_only] {
+        set instance [get_full_name [$pin instance]]
+        if {![dict exists $clock_pins $instance]} continue
         set shared 0
-        foreach clock $capture_clocks { if {$clock in $launch_clocks} { set shared 1 } }
-        if {!$shared} { lappend first_stages $synchronizer }
+        foreach clock [clock_names [dict get $clock_pins $instance]] { if {$clock in $capture_clocks} { set shared 1 } }
+        if {!$shared} { lappend launches $instance }
     }
-    if {![llength $first_stages]} { session_fail "no synchronizer outside the clock domain of $name" }
+    set launches [lsort -unique $launches]
+    if {[llength $launches] != 1} { session_fail "$stage_name has [llength $launches] launching registers in another clock domain, not one" }
+    set name [lindex $launches 0]
+    set clock_pin [dict get $clock_pins $name]
 
     set ends {}
     foreach side {max min} {
-        set path_ends [find_timing_paths -from $register -to $first_stages -path_delay $side -unconstrained \
+        set path_ends [find_timing_paths -from [get_cells $name] -to $first_stage -path_delay $side -unconstrained \
             -group_path_count 100 -endpoint_path_count 2 -unique_edges_to_endpoint]
         foreach path_end $path_ends {
             set path [$path_end path]
