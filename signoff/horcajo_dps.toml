@@ -1,4 +1,4 @@
-include = "signoff/horcajo_dps.limits.toml"
+include = ["signoff/horcajo_dps.limits.toml", "signoff/horcajo_dps.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -45,3 +45,50 @@ output_ns = [0.0, 0.45]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63 to 53 of the result word are zero (interface specification, Result word)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave ignores HBURST and HPROT (interface specification, AHB registers); only HTRANS[1] marks an active transfer, so SEQ and NONSEQ are alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clear_cdc.acknowledge", "u_clear_cdc.request", "u_coef_cdc.acknowledge", "u_coef_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.request", "u_report_cdc.acknowledge", "u_report_cdc.request", "u_frame_seq.core_ready"]
+reason = "request and acknowledge levels of the four handshakes between hclk and core_clk, and the sequencer's ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_entry.u_core_reset_sync.stage1", "u_clock_entry.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock_entry.u_ahb_reset_sync.stage1", "u_clock_entry.u_ahb_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the AHB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.held_data", "u_coef_cdc.held_data", "u_report_cdc.held_data"]
+to = ["u_frame_seq.config_enable", "u_frame_seq.config_subframes", "u_coef.access_addr", "u_coef.access_read_data", "u_coef.access_write", "u_coef.u_sram.wd_in", "u_ahb_regs.residue_errors", "u_ahb_regs.overflows", "u_ahb_regs.frame_count", "u_ahb_regs.fill_packets", "u_ahb_regs.dropped_frames", "u_ahb_regs.crc_errors", "u_ahb_regs.aborted_frames", "u_ahb_regs.irq_status"]
+reason = "each handshake's data, held in its source domain from the request until the acknowledge, and taken in the other domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.access_read_data"]
+to = ["u_ahb_regs.read_result"]
+reason = "the coefficient read word, held in core_clk until the AHB side takes it on the coefficient handshake's synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.read_result", "u_coef_cdc.held_data"]
+to = ["scan_lockup_4", "scan_lockup_5"]
+reason = "scan chains pass from hclk registers to the lockup latches ahead of core_clk registers; a latch's output reaches only the next scan input, which is selected only in shift mode, where scan_clk clocks both sides"
