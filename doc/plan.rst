@@ -535,3 +535,16 @@ decided:
   the placed top.
 - No core_clk sink is tapped before the band centre, so any two clock paths
   share the whole trunk.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50f905d. Its last changes came from the first
+full sign-off runs: the design's own assertions in the coefficient table and
+the elastic buffer now arm only after four reset cycles in a row, because gate
+simulation from random and all-ones starts fired them before any reset had
+acted. Both routed levels of the first full pass (runs lane-route-2 and
+top-signoff-1) are built from this RTL. The misses that these runs left open
+are in the constraints and the layout, not in the RTL. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.

@@ -9,73 +9,89 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 (the lane partition, placed eight times) and horcajo_dps (the top, with eight
 256x128 banks and a 64x256 coefficient table).
 
-![dps_lane routed, M3 and M4, run lane-route-1](runs/dps_lane_route.png)
+![horcajo_dps routed, M5 to M7, run top-signoff-1](runs/horcajo_dps_route.png)
 
-The design is not signed off. dps_lane is routed to GDS with no router or DRC
-violation and has had a full sign-off run: 22 checks pass and four stay open
-(signoff/pending). horcajo_dps has its clock trunk and routes globally with no
-overflow, but the tree builder leaves the AHB registers on a clone of their
-tap with no tree (top-route-2), so the top is not routed yet.
+The design is not signed off. Both levels are routed to GDS with no router
+violation and have had a full sign-off run in both modes and at three corners
+(runs/lane-route-2.rst, runs/top-signoff-1.rst). dps_lane is open on two
+items (signoff/pending); horcajo_dps fails on crossings, electrical, slack,
+equiv, rtl, clocks and constrained, each listed with its figure in
+signoff/pending. The largest miss is the top's clock: on routed wires core_clk
+reaches the registers at up to 803 ps with 377 ps of skew across the levels,
+against 595 ps and 100 ps.
+
+RTL freeze: the RTL is frozen at commit 50f905d. Both layouts above are built
+from it. From here on an RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
 
 ## Targets and results
 
-Figures are at SS with the 5% derate unless a corner is named. Lane figures
-are from the lane's full sign-off run (lane-signoff-1) on the routed layout of
-lane-route-1, at commit e9727cb. Top figures rest on placement parasitics, on
-the lane's timing views and on the typical-only SRAM views, so all of them are
+Figures are at SS with the 5% derate unless a corner is named, from sign-off
+runs on extracted parasitics. Lane figures are from lane-route-2 (commit
+50f905d). Top figures are from top-signoff-1 (commit 1ee0aa6, RTL of 50f905d)
+on that lane; paths through the SRAMs rest on their typical-only views and are
 estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, dps_lane | WNS >= 0 at 1.0 GHz | +65.7 ps (SS), +177 ps (FF), extracted | lane-signoff-1 |
-| hold, dps_lane, func | >= 0 at every corner | +3.9 ps (SS), +2.0 ps (FF) | lane-signoff-1 |
-| hold, dps_lane, shift | >= 0 | -369 ps on 49 input paths (open) | lane-signoff-1 |
-| core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | 0.00 ps after the tree (placement RC, estimate; the AHB tree is missing) | top-route-2 |
-| core_clk insertion across levels | under 595 ps | partition registers 537 ps, top registers 543 ps (placement RC, estimate) | top-route-2 |
-| core_clk skew across levels | under 100 ps | not measured flat yet | \- |
-| rx_clk insertion and skew | under 350 ps, under 80 ps | 136 ps mean arrival in the lane | lane-signoff-1 |
-| Gray buses | delay under 800 ps, skew under 150 ps | 128.5 ps and 43.2 ps (SS), 66.2 ps and 21.4 ps (FF) | gray-report-lane on lane-signoff-1 |
-| static IR drop | 3% per rail, 1.0% in the lane | 0.35% (2.4 mV) in the lane | lane-signoff-1 |
-| router violations, DRC, LVS | none | 0, 0, pass (lane) | lane-signoff-1 |
-| cells per partition | about 21,000 | 25,219 at synthesis, NUM_MULTIPLIERS = 3 | lane-signoff-1 |
+| core_clk setup, dps_lane | WNS >= 0 at 1.0 GHz | +3.6 ps (SS), +142 ps (FF) | lane-route-2 |
+| hold, dps_lane, func | >= 0 at every corner | +25.4 ps (SS), +6.7 ps (FF) | lane-route-2 |
+| hold, dps_lane, shift | >= 0 | +2.8 ps (SS), -0.12 ps (FF, one endpoint, open) | lane-route-2 |
+| core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | -24.5 ps (SS, 2 endpoints, open), +55.8 ps (FF), flat | top-signoff-1, flat-timing |
+| hold, horcajo_dps, func | >= 0 at every corner | +23.7 ps (SS), +2.3 ps (FF), flat across both levels | flat-timing on top-signoff-1 |
+| hold, horcajo_dps, shift | >= 0 | -279 ps (SS) on 348 endpoints, the AHB tree early (open) | top-signoff-1 |
+| core_clk insertion across levels | under 595 ps | 803 ps (open) | flat-clocks on top-signoff-1 |
+| core_clk skew across levels | under 100 ps | 377 ps (open) | flat-clocks on top-signoff-1 |
+| rx_clk insertion and skew | under 350 ps, under 80 ps | 166 to 168 ps, 24.6 to 24.8 ps in every lane | flat-clocks on top-signoff-1 |
+| Gray buses | delay under 800 ps, skew under 150 ps | write pointer 124 ps and 38 ps; read pointer 760 ps and 259 ps (open, mended in the shift SDC of 7c95fdb, layout not yet rerun) | gray-report on top-signoff-1 |
+| static IR drop | 3% per rail, 1.0% in the lane | lane 0.35%; top from its 27 bumps: see runs/top-signoff-1.rst | lane-route-2, top-signoff-1 |
+| router violations, DRC, LVS | none | 0, 0, pass (lane); 0, see record, pass (top) | lane-route-2, top-signoff-1 |
+| cells per partition | about 21,000 | 25,225 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-2 |
 | cells of the top | about 10,000 | 9,347 own standard cells at synthesis | top-place-1 |
-| partition utilization | 58% | 58.1% placed, 65.2% routed with 2,724 hold buffers | lane-place-1, lane-route-1 |
+| partition utilization | 58% | 59% placed, 70% after the tree with 2,779 func and 2,957 shift hold buffers | lane-route-2 |
 | outline | about 3:1 | 625.1 x 208.4 um, 3.00:1 | top-place-1 |
 | gaps next to partitions | under 12 um | 10 um (floorplan check passed) | top-place-1 |
-| SLVT share | under 28% | 0.3% of the lane's cells (placement), trunk and local tree SLVT | sta checks on placement |
-| solve throughput | one pixel per 8-cycle slot | solve_cycles 2047 | lane-signoff-1 bench |
-| lane skew | 12 words, +/-300 ppm, nothing lost | lane_skew_words 12, lane_words_lost 0 | lane-signoff-1 bench |
-| coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | lane-signoff-1 bench |
-| mutants, horcajo_dps | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants at commit e9727cb |
-| mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | lane-signoff-1 |
-| coverage, dps_lane | 90% of lines and branches | 96.1% lines, 96.3% branches | lane-signoff-1 |
-| coverage, horcajo_dps | 90% of lines and branches | 96.3% lines, 95.4% branches | signoff coverage, commit 93b6c10 |
-| scan chains shift | every chain | lane 4 of 4 (routed), top 8 of 8 (placed) | scan-shift-lane, scan-shift-top |
-| no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7 (placed netlists) | four-state-lane, four-state-top |
+| SLVT share | under 28% | 0.54% of 268,669 cells over both levels | slvt-share on top-signoff-1 |
+| solve throughput | one pixel per 8-cycle slot | solve_cycles 2047 | top-signoff-1 bench |
+| lane skew | 12 words, +/-300 ppm, nothing lost | lane_skew_words 12, lane_words_lost 0 | top-signoff-1 bench |
+| coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | top-signoff-1 bench |
+| gate simulation | every run, four starts | 24 of 24 at each level | lane-route-2 (after its pending row went), top-signoff-1 |
+| mutants, horcajo_dps | 26 of 30, 14 of 20 control | passed | top-signoff-1 |
+| mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | lane-route-2 |
+| coverage | 90% of lines and branches | passed at both levels | lane-route-2, top-signoff-1 |
+| scan chains shift | every chain | lane 4 of 4, top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane, scan-shift-top |
+| no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane, four-state-top |
 
 ## Closed and open
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 (doc/design_review.rst), integration notes (doc/integration.rst), the Murphi
 models of the lane ordering rules, the Python reference model, the full RTL of
-both levels, the top-level testbench (twelve runs) with a lane-level bench,
-constraints for both modes, the flow from synthesis to GDS at both levels
-with the top's own clock trunk, hand-off views (make views), and the own
-checks: scan shift and four-state simulation, Gray bus report, flat timing,
-flat clocks and SLVT share, each seen to fail on a bad input.
+both levels (frozen at 50f905d), the top-level testbench (twelve runs) with a
+lane-level bench, constraints for both modes, the flow from synthesis to GDS
+at both levels with the top's own clock trunk and a shift-mode hold repair,
+the bump feed points (make bump-sources), and the own checks: scan shift and
+four-state simulation, Gray bus report, flat timing, flat clocks and SLVT
+share, each seen to fail on a bad input and each run on the routed levels.
 
-Open (signoff/pending lists the sign-off items):
+Open (signoff/pending lists the sign-off items with their figures):
 
-- the AHB clock tree at the top, which the tree builder leaves unbuilt
-- the top's routing, GDS and full sign-off run, and with them flat timing, flat
-  clock skew, the bump feed points and the top's hand-off views
-- gate simulation, where the RTL assertions fire before the reset has acted
-  from an all-ones start
-- lane hold in shift mode on its inputs, and buffers on the lane's input
-  ports, both for the next layout pass
-- the lane's mutant shortfall of one, with the survivors' reasons
-- `make signoff` as one target from a clean checkout, and RTL freeze, which
-  waits for the assertion fix
+- the top's clock: insertion 803 ps and skew 377 ps on routed wires; the trunk
+  was balanced on placement estimates and is not held to M6 and M7
+- shift-mode hold at the top (-279 ps): the AHB tap needs the same delay as
+  the local tap
+- the lane's read pointer skew (259 ps): the shift SDC no longer lets the
+  shift-mode repair delay the synchronizers' first stages (commit 7c95fdb);
+  a rebuild of the lane with it is not yet signed off with the top
+- hresetn timed as an asynchronous input although the register file resets on
+  the port itself; the coefficient path's slew and its 24.5 ps setup miss;
+  the port buffer on scan_clk; the reset synchronizer's port skew; the
+  lockup latches' clock slew; 32 rewired partition scan inputs in equiv and rtl
+- the lane's shift hold of -0.12 ps on one endpoint, and its mutant shortfall
+  of one, with the survivors' reasons
+- `make views` has not been run on the routed top; its abstract stage, run by
+  hand on it, wrote the LEF and the SS Liberty in 27 s
+- `make signoff` has not been run end to end from a clean checkout
 - a skew run over 2,048 subframes (too long for the testbench, not run)
 
 ## Building and testing
