@@ -4,11 +4,12 @@ Runs
 Every figure is at SS (0.63 V, 100 C) with the 5% derate, the specification's
 uncertainties and the scan flops in, and hold is at the worst corner. Clocks are
 ideal before the clock tree, and every figure is an estimate until routing.
-In lane-signoff-1 the setup and func hold figures are sign-off's, and the
-hold figure marked sh. is shift mode. top-route-1 gives the tree stage's timing and the
+In lane-signoff-1, lane-route-2 and top-signoff-1 the figures are sign-off's,
+and a hold figure marked sh. is shift mode. top-route-1 gives the tree stage's timing and the
 overflow of its two global routes. Top figures also rest on
 the lane's timing view written from its placed database and on the
-typical-only SRAM views.
+typical-only SRAM views. DRC 0 s. is sign-off's deck on a sample of windows
+(265 of 1,323 at the top).
 
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 run            level          stage reached    WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area
@@ -20,6 +21,9 @@ lane-route-1   dps_lane       GDS              +69.5     0        +2.0      0   
 lane-signoff-1 dps_lane       sign-off (OPEN)  +65.7     0        -369 sh.  0          0     4,433 um2 cells, 65.2%
 top-route-1    horcajo_dps    global route     -31       -31      +5.0      280; 0     \-    71,471 um2 with macros
 top-route-2    horcajo_dps    global route     0.00      0        +4.9      0          \-    no AHB tree
+lane-route-2   dps_lane       sign-off (FAIL)  +3.6      0        -0.12 sh. 0          0     4,788 um2 cells, 70%
+top-route-3    horcajo_dps    detailed route   -11.4     \-       -5.0      0          39    stopped, M5 rect only
+top-signoff-1  horcajo_dps    sign-off (FAIL)  -24.5     -43.7    -279 sh.  0          0 s.  71,464 um2 with macros
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -33,3 +37,6 @@ Records:
 - lane-signoff-1.rst: the lane's first full sign-off runs
 - top-route-1.rst: the top's clock trunk and its first global routes
 - top-route-2.rst: the AHB tree that the tree builder leaves unbuilt
+- lane-route-2.rst: the lane with shift-mode hold repair and port buffers, and its sign-off
+- top-route-3.rst: the AHB tree built, and the top's first detailed route
+- top-signoff-1.rst: the top routed to GDS, its first full sign-off and the own checks

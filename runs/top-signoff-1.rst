@@ -25,10 +25,14 @@ Layout
 Sign-off
 --------
 
-``SIGNOFF FAIL horcajo_dps``. Passed: lock, design, size, placement, grid,
-parasitics, corners, exceptions, sdc, lvs, bench, coverage, power, routing,
-macros, ir, gatesim (24 of 24, the assertion fix holds at the top) and
-mutants. Failed, each with its figure in signoff/pending:
+``SIGNOFF FAIL horcajo_dps`` after 69 minutes, 20 checks passed: lock,
+design, size, placement, grid, parasitics, corners, exceptions, sdc, lvs,
+bench, coverage, power (109.6 mW, 103.1 mW of it in the partitions and
+SRAMs), routing, macros, ir (1.90% on VDD, 13.3 mV, and 1.44% on VSS, worst
+at the coefficient table, limit 2%), gatesim (24 of 24, the assertion fix
+holds at the top), mutants, goals and drc (pass on the 265 of 1,323 windows
+that the deck ran; 212,384 markers in 19 rules that stock blocks break too
+are not judged). Failed, each with its figure in signoff/pending:
 
 - structure: 11 constant outputs (result bits 63 to 53) and 8 unread AHB
   inputs not listed. Listed after the run; a run of structure and crossings
@@ -48,6 +52,8 @@ mutants. Failed, each with its figure in signoff/pending:
   84 ps clock slew at the lockup latches beside the partition pins.
 - constrained: two scan paths from core_clk to hclk registers read as
   unbounded.
+- levels: the lane's own sign-off run ended FAIL, on two pending rows that no
+  longer failed.
 
 Own checks
 ----------

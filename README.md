@@ -14,9 +14,10 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 The design is not signed off. Both levels are routed to GDS with no router
 violation and have had a full sign-off run in both modes and at three corners
 (runs/lane-route-2.rst, runs/top-signoff-1.rst). dps_lane is open on two
-items (signoff/pending); horcajo_dps fails on crossings, electrical, slack,
-equiv, rtl, clocks and constrained, each listed with its figure in
-signoff/pending. The largest miss is the top's clock: on routed wires core_clk
+items (signoff/pending); horcajo_dps fails on structure, crossings,
+electrical, slack, equiv, rtl, clocks, constrained and levels, each listed with
+its figure in signoff/pending (structure passes with the entries added after
+the run). The largest miss is the top's clock: on routed wires core_clk
 reaches the registers at up to 803 ps with 377 ps of skew across the levels,
 against 595 ps and 100 ps.
 
@@ -44,8 +45,8 @@ estimates.
 | core_clk skew across levels | under 100 ps | 377 ps (open) | flat-clocks on top-signoff-1 |
 | rx_clk insertion and skew | under 350 ps, under 80 ps | 166 to 168 ps, 24.6 to 24.8 ps in every lane | flat-clocks on top-signoff-1 |
 | Gray buses | delay under 800 ps, skew under 150 ps | write pointer 124 ps and 38 ps; read pointer 760 ps and 259 ps (open, mended in the shift SDC of 7c95fdb, layout not yet rerun) | gray-report on top-signoff-1 |
-| static IR drop | 3% per rail, 1.0% in the lane | lane 0.35%; top from its 27 bumps: see runs/top-signoff-1.rst | lane-route-2, top-signoff-1 |
-| router violations, DRC, LVS | none | 0, 0, pass (lane); 0, see record, pass (top) | lane-route-2, top-signoff-1 |
+| static IR drop | 3% per rail, 1.0% in the lane | lane 0.35%; top 1.90% VDD (13.3 mV) and 1.44% VSS from its 27 bumps (limit 2%), worst at the coefficient table; 2.25% for both levels | lane-route-2, top-signoff-1 |
+| router violations, DRC, LVS | none | lane 0, 0, pass; top 0, pass on the 265 of 1,323 windows that the deck ran, pass | lane-route-2, top-signoff-1 |
 | cells per partition | about 21,000 | 25,225 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-2 |
 | cells of the top | about 10,000 | 9,347 own standard cells at synthesis | top-place-1 |
 | partition utilization | 58% | 59% placed, 70% after the tree with 2,779 func and 2,957 shift hold buffers | lane-route-2 |
