@@ -24,6 +24,7 @@ top-route-2    horcajo_dps    global route     0.00      0        +4.9      0   
 lane-route-2   dps_lane       sign-off (FAIL)  +3.6      0        -0.12 sh. 0          0     4,788 um2 cells, 70%
 top-route-3    horcajo_dps    detailed route   -11.4     \-       -5.0      0          39    stopped, M5 rect only
 top-signoff-1  horcajo_dps    sign-off (FAIL)  -24.5     -43.7    -279 sh.  0          0 s.  71,464 um2 with macros
+lane-route-3   dps_lane       sign-off (FAIL)  +4.6      0        +0.7 sh.  0          0     4,786 um2 cells, 70%
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -40,3 +41,4 @@ Records:
 - lane-route-2.rst: the lane with shift-mode hold repair and port buffers, and its sign-off
 - top-route-3.rst: the AHB tree built, and the top's first detailed route
 - top-signoff-1.rst: the top routed to GDS, its first full sign-off and the own checks
+- lane-route-3.rst: the lane without shift hold checks into the synchronizers' first stages
