@@ -62,19 +62,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
-# One chain starts on an AHB register, so its scan input reaches an hclk flop.
-# That flop takes its scan input only in shift mode, where scan_clk clocks
-# both ends, so the functional crossing from the port is not timed for setup.
-# Before the chains are stitched the scan inputs drive nothing.
-set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
-if {[llength $scan_loads]} {
-    set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
-}
-
 # AHB-LITE
 set ahb_outside [at_mean_arrival hclk]
 
-set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+# AHB-Lite releases HRESETn on an HCLK edge, and the register file resets on
+# the port, so that a transfer in the first cycle after the reset is served
+# (interface specification, Resets). Its release is timed like any AHB input.
+set ahb_inputs [get_ports {ahb_* hresetn} -filter "direction == input"]
 set_input_delay {*}$ahb_outside -max 2000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 
@@ -94,10 +88,9 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # ASYNCHRONOUS INPUTS
-# core_rst_n and hresetn are asserted asynchronously and released through the
-# reset synchronizers of the clock entry, so only a bound on their wires is
-# needed.
-set async_resets [get_ports {core_rst_n hresetn}]
+# core_rst_n is asserted asynchronously and released through the core reset
+# synchronizer of the clock entry, so only a bound on its wire is needed.
+set async_resets [get_ports core_rst_n]
 set_max_delay 800 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 

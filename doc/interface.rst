@@ -261,6 +261,12 @@ hresetn     async assert AHB registers and the     8 hclk cycles      core side 
                          crossing
 =========== ============ ========================= ================== ================================================
 
+hresetn is released on a rising hclk edge, as AHB-Lite requires. The register
+file resets on the port itself and its release is timed against hclk like any
+AHB input, so a transfer in the first cycle after the reset is served. The hclk
+side of each crossing resets through the AHB reset synchronizer, which also
+takes an assertion while hclk is stopped.
+
 Each clock must run during its reset for the minimum length. After core_rst_n
 ends, the core side reloads its whole configuration from the AHB registers
 through the configuration crossing, and the sequencer stays in resync until that
@@ -367,7 +373,7 @@ m_axis_tlast                  out  1       core_clk    raster pixel 2,047
 m_axis_tuser                  out  1       core_clk    raster pixel 0
 frame_sync                    out  1       core_clk    ready for subframe 0
 hclk                          in   1       \-          AHB clock
-hresetn                       in   1       async       AHB reset, active low
+hresetn                       in   1       hclk        AHB reset, active low, released on an hclk edge
 ahb_hsel                      in   1       hclk
 ahb_haddr                     in   12      hclk
 ahb_htrans                    in   2       hclk

@@ -92,15 +92,13 @@ module horcajo_dps (
         .ahb_reset_n       (ahb_reset_n)
     );
 
-    // Chains are stitched by the flow. Until then these flops hold zero.
-    reg [7:0] scan_out_hold;
+    // SCAN CHAINS
+    // Each top chain enters its lane and runs through the lane's four chains.
+    // The flow stitches the top's own flops between the lane and scan_out.
+    wire [31:0] lane_scan_out;
 
-    always @(posedge core_clock) begin
-        if (!top_reset_n)
-            scan_out_hold <= 8'd0;
-    end
-
-    assign scan_out = scan_out_hold;
+    assign scan_out = {lane_scan_out[31], lane_scan_out[27], lane_scan_out[23], lane_scan_out[19],
+                       lane_scan_out[15], lane_scan_out[11], lane_scan_out[7], lane_scan_out[3]};
 
     // LANE CONNECTIONS
     wire          seq_rel;
@@ -138,8 +136,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[0]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[2:0], scan_in[0]}),
+        .scan_out     (lane_scan_out[3:0]),
         .seq_slot     (seq_slot[0]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -174,8 +172,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[1]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[6:4], scan_in[1]}),
+        .scan_out     (lane_scan_out[7:4]),
         .seq_slot     (seq_slot[1]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -210,8 +208,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[2]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[10:8], scan_in[2]}),
+        .scan_out     (lane_scan_out[11:8]),
         .seq_slot     (seq_slot[2]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -246,8 +244,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[3]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[14:12], scan_in[3]}),
+        .scan_out     (lane_scan_out[15:12]),
         .seq_slot     (seq_slot[3]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -282,8 +280,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[4]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[18:16], scan_in[4]}),
+        .scan_out     (lane_scan_out[19:16]),
         .seq_slot     (seq_slot[4]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -318,8 +316,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[5]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[22:20], scan_in[5]}),
+        .scan_out     (lane_scan_out[23:20]),
         .seq_slot     (seq_slot[5]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -354,8 +352,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[6]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[26:24], scan_in[6]}),
+        .scan_out     (lane_scan_out[27:24]),
         .seq_slot     (seq_slot[6]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),
@@ -390,8 +388,8 @@ module horcajo_dps (
         .core_rst_n   (lane_reset_n[7]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (4'd0),
-        .scan_out     (),
+        .scan_in      ({lane_scan_out[30:28], scan_in[7]}),
+        .scan_out     (lane_scan_out[31:28]),
         .seq_slot     (seq_slot[7]),
         .seq_rel      (seq_rel),
         .seq_pos      (seq_pos),

@@ -69,13 +69,6 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the core reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_clock_entry.u_ahb_reset_sync.stage1", "u_clock_entry.u_ahb_reset_sync.stage2"]
-modes = ["func"]
-reason = "asserted asynchronously and released through the AHB reset synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.held_data", "u_coef_cdc.held_data", "u_report_cdc.held_data"]
 to = ["u_frame_seq.config_enable", "u_frame_seq.config_subframes", "u_coef.access_addr", "u_coef.access_read_data", "u_coef.access_write", "u_coef.u_sram.wd_in", "u_ahb_regs.residue_errors", "u_ahb_regs.overflows", "u_ahb_regs.frame_count", "u_ahb_regs.fill_packets", "u_ahb_regs.dropped_frames", "u_ahb_regs.crc_errors", "u_ahb_regs.aborted_frames", "u_ahb_regs.irq_status"]

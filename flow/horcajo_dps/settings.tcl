@@ -40,7 +40,7 @@ set power_pin_layer M9
 
 # SCAN
 set scan_chain_count 8
-set partition_chain_count 4
+set partition_clock_pin core_clk
 set scan_flop_master SDFHx1_ASAP7_75t
 set lockup_master DLLx1_ASAP7_75t
 set scan_lockup_flavour L
@@ -62,7 +62,7 @@ set hold_margin 5                    ;# ps, covers the flat timing's extra hold 
 set shift_hold_margin 20             ;# ps, hold repair in shift mode, on scan and input paths with wide setup slack
 
 # ROUTING
-set min_clock_layer M4
+set min_clock_layer M5                ;# so the trunk runs on M6 and M7; on M4 and up it took M4 single width
 set route_adjustment 0.25
 set fill_cells {}                    ;# every flavour, since the fill follows each row's implant
 foreach flavour {R L SL} {
@@ -76,3 +76,4 @@ set local_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps
 set ahb_reset_sync {u_clock_entry/u_ahb_reset_sync/*}  ;# moved to the AHB registers before the tree
+set core_reset_sync {u_clock_entry/u_core_reset_sync/*}  ;# moved beside the local tap before the tree

@@ -133,41 +133,55 @@ for {set half 0} {$half < 2} {incr half} {
 }
 
 # LOCKUP LATCHES AT THE PARTITIONS
-# A lockup latch ahead of a partition opens on the falling edge, so its path
-# to the partition pin has half a cycle. Each one is moved beside that pin,
-# which leaves the long wire on the latch's input, with a full cycle, and is
-# clocked from the partition's branch, so that it opens half a cycle before the
-# partition's registers capture rather than after the top's far registers.
-# Repair buffers on the latch's output go, since the wire they drove is short
-# once the latch stands at the pin.
-proc partition_load {net} {
-    set buffers {}
+# Each chain leaves its partition through a lockup latch beside the pin, which
+# opens on the falling edge. It is clocked from the partition's branch, so
+# that it closes with the partition's registers and not with the top's.
+proc partition_driver {net} {
     while {1} {
         set next ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $::partition_master} { return [list $iterm $buffers] }
-            if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 2} { set next $inst }
+            if {[[$inst getMaster] getName] eq $::partition_master} { return $iterm }
+            if {[string match BUF* [[$inst getMaster] getName]]} { set next $inst }
         }
-        if {$next eq ""} { return {} }
-        lappend buffers [$next getName]
-        set net [[$next findITerm Y] getNet]
+        if {$next eq ""} { return "" }
+        set net [[$next findITerm A] getNet]
     }
 }
 foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} continue
-    set found [partition_load [[$inst findITerm Q] getNet]]
-    if {![llength $found]} continue
-    lassign $found iterm buffers
-    if {[llength $buffers]} { remove_buffers {*}$buffers }
-    lassign [location $iterm] x y
-    $inst setLocation [expr {round($x)}] [expr {round($y + 2 * 0.27 * $dbu)}]
+    set iterm [partition_driver [[$inst findITerm D] getNet]]
+    if {$iterm eq ""} continue
     set clock_pin [$inst findITerm CLK]
     set local_sinks [lsearch -all -inline -not -exact $local_sinks $clock_pin]
-    $clock_pin connect [[[$iterm getInst] findITerm core_clk] getNet]
-    puts "TRUNK [$inst getName] moved beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [llength $buffers] buffers removed"
+    $clock_pin disconnect
+    $clock_pin connect [[[$iterm getInst] findITerm $partition_clock_pin] getNet]
+    puts "TRUNK [$inst getName] on the branch of [[$iterm getInst] getName]"
 }
+
+# SCAN CLOCK PORT BUFFER
+# buffer_ports leaves clock inputs alone, so scan_clk gets its buffer here.
+set scan_clk_net [[$block findBTerm scan_clk] getNet]
+set scan_clk_loads {}
+foreach iterm [$scan_clk_net getITerms] {
+    lappend scan_clk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+lassign [location [lindex [$scan_clk_net getITerms] 0]] x y
+insert_buffer -buffer_cell $local_buffer -load_pins $scan_clk_loads -buffer_name scan_clk_port_buffer \
+    -net_name scan_clk_port_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# CORE RESET SYNCHRONIZER
+# Its flops are port registers of core_rst_n, so they must be clocked near the
+# mean. Placed by the clock entry at the corner, they took a leaf of their own
+# 90 ps late, so they move beside the local tap.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match $core_reset_sync [$inst getName]]} continue
+    $inst setLocation [expr {round($centre)}] [expr {round($band_y + (4 + $moved) * 0.27 * $dbu)}]
+    incr moved
+}
+puts "TRUNK $moved core reset synchronizer flops moved beside the local tap"
 
 # LOCAL TREE
 # Every other core clock sink hangs on a tap at the centre. The SRAM clock
@@ -230,9 +244,10 @@ foreach net [$block getNets] {
 }
 
 # SRAM CLOCK PINS
-# Each bank takes its partition's branch through a chain of delay buffers
-# beside the bank, so that it is clocked with the partition's registers,
-# which launch its write data and capture its read data. The table takes the
+# Each bank takes its partition's branch through a chain of delay buffers,
+# so that it is clocked with the partition's registers, which launch its write
+# data and capture its read data. The chain starts on the band, so that the
+# wire up to the bank hangs on the chain and not on the partitions' branch. The table takes the
 # nearest leaf of the local tree.
 set leaves {}
 foreach inst [$block getInsts] {
@@ -265,7 +280,7 @@ foreach iterm $bank_pins {
     }
     set branch [[$nearest findITerm core_clk] getNet]
     set name [string map {/ _} [[$iterm getInst] getName]]
-    set net [add_buffer $local_buffer clock_${name}_0 $branch $x [expr {$y - 2 * 0.27 * $dbu}]]
+    set net [add_buffer $local_buffer clock_${name}_0 $branch $x $band_y]
     $iterm connect $net
     dict set bank_chains [[$iterm getInst] getName] [list $iterm $nearest 1]
     puts "TRUNK [[$iterm getInst] getName] on the branch of [$nearest getName]"
@@ -331,6 +346,24 @@ while {1} {
 }
 puts "TRUNK $delay_count delay buffers on the local tap"
 
+# The AHB tap is delayed in the same way, so that in shift mode, where
+# scan_clk drives both trees, the AHB registers are clocked with the core
+# registers that their scan paths reach.
+set ahb_delay_count 0
+while {1} {
+    set ahb_mean [mean_clock_arrival hclk slow]
+    set core_mean [mean_clock_arrival core_clk slow]
+    puts [format "TRUNK AHB registers %.1f ps, core registers %.1f ps" $ahb_mean $core_mean]
+    if {$ahb_mean > $core_mean - $balance_tolerance || $ahb_delay_count >= 60} break
+    set near [lmap value [location [[$block findInst clock_ahb_tap] findITerm A]] { expr {$value / double($dbu)} }]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clock_ahb_tap/A] \
+        -buffer_name clock_ahb_delay_$ahb_delay_count -net_name clock_ahb_delay_net_$ahb_delay_count -location $near
+    incr ahb_delay_count
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "TRUNK $ahb_delay_count delay buffers on the AHB tap"
+
 # Each bank's chain grows until the bank is clocked with its partition's
 # registers.
 proc sram_arrival {iterm} {
@@ -382,6 +415,11 @@ proc hold_clock_net {net} {
 foreach port {core_clk scan_clk hclk} {
     hold_clock_net [[$block findBTerm $port] getNet]
 }
+
+# The trunk is balanced here, so later repairs leave its nets alone. At the
+# last build, wire repair at global route put length buffers on three of the
+# four branch nets.
+foreach net $trunk_nets { $net setDoNotTouch 1 }
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -81,36 +81,28 @@ set split [expr {max(0, ($scan_chain_count / 2) * $chain_length + ($chain_length
 set ordered [concat [lrange $main 0 [expr {$split - 1}]] $others [lrange $main $split end]]
 
 # CHAINS
-# Partitions by position, lane 0 westmost, one to each top chain.
-set partitions {}
-if {$partition_master ne ""} {
-    set placed {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $partition_master} { lappend placed [list [lindex [$inst getLocation] 0] $inst] }
-    }
-    foreach item [lsort -integer -index 0 $placed] { lappend partitions [lindex $item 1] }
-    if {[llength $partitions] != $scan_chain_count} { error "SCAN [llength $partitions] partitions for $scan_chain_count chains" }
-}
 proc chain_net {block name} {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
     return $net
 }
 
-# Where a chain changes tree, a lockup latch clocked by the launching flop's
+# Where a chain changes tree, a lockup latch clocked by the launching side's
 # clock, and open while it is low, gives the next stage half a cycle.
-proc add_lockup {data_net launch near} {
+proc add_lockup {data_net clock_net x y} {
     global block db lockup_master scan_lockup_flavour lockups
     set latch [odb::dbInst_create $block [$db findMaster ${lockup_master}_$scan_lockup_flavour] "scan_lockup_$lockups"]
     [$latch findITerm D] connect $data_net
-    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm CLK] connect $clock_net
     set net [chain_net $block "scan_lockup_net_$lockups"]
     [$latch findITerm Q] connect $net
-    $latch setLocation {*}[$near getLocation]
+    $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     incr lockups
     return $net
 }
+
+proc clock_of {inst} { return [[$inst findITerm CLK] getNet] }
 
 set lockups 0
 set chain_lengths {}
@@ -119,20 +111,40 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
     set members [lrange $ordered $first $last]
     lappend chain_lengths [llength $members]
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
 
-    # Scan input port
-    set in_term [$block findBTerm "scan_in\[$chain\]"]
-    set previous_net [$in_term getNet]
-    if {$previous_net eq "NULL"} {
-        set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $in_term connect $previous_net
+    if {$partition_master ne ""} {
+        # At the top, the RTL runs each top chain through the four chains of
+        # one partition to scan_out. The top's own flops go after the
+        # partition, behind a lockup latch beside its last chain output,
+        # because the partition's tree ends later than the top's local one.
+        set previous_net [$out_term getNet]
+        set part_out ""
+        if {$previous_net ne "NULL"} {
+            foreach iterm [$previous_net getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq $partition_master && [$iterm isOutputSignal]} { set part_out $iterm }
+            }
+        }
+        if {$part_out eq ""} { error "SCAN scan_out\[$chain\] is not driven by a partition's chain output" }
+        $out_term disconnect
+        lassign [$part_out getAvgXY] found x y
+        set part_clock [[[$part_out getInst] findITerm $partition_clock_pin] getNet]
+        set previous_net [add_lockup $previous_net $part_clock $x $y]
+    } else {
+        set in_term [$block findBTerm "scan_in\[$chain\]"]
+        set previous_net [$in_term getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $in_term connect $previous_net
+        }
     }
-    set previous ""
 
+    set previous ""
     foreach inst $members {
         set si [$inst findITerm SI]
         if {$previous ne "" && [dict get $tree_of_flop [$previous getName]] ne [dict get $tree_of_flop [$inst getName]]} {
-            set previous_net [add_lockup $previous_net $previous $inst]
+            lassign [$inst getLocation] x y
+            set previous_net [add_lockup $previous_net [clock_of $previous] $x $y]
         }
         $si connect $previous_net
         set qn [$inst findITerm QN]
@@ -144,27 +156,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous $inst
     }
 
-    # At the top, the chain then runs through the chains of its own partition.
-    # A lockup latch ahead of each partition gives the partition's tree half a
-    # cycle, because its insertion differs from the top's local tree.
-    if {$partition_master ne ""} {
-        set part [lindex $partitions $chain]
-        set previous_net [add_lockup $previous_net $previous $previous]
-        for {set inner 0} {$inner < $partition_chain_count} {incr inner} {
-            set in_pin [$part findITerm "scan_in\[$inner\]"]
-            $in_pin disconnect
-            $in_pin connect $previous_net
-            set out_pin [$part findITerm "scan_out\[$inner\]"]
-            set previous_net [$out_pin getNet]
-            if {$previous_net eq "NULL"} {
-                set previous_net [chain_net $block "scan_[$part getName]_out_$inner"]
-                $out_pin connect $previous_net
-            }
-        }
-    }
-
     # Scan output port, taken off its tie cell
-    set out_term [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$out_term getNet]
     $out_term disconnect
     $out_term connect $previous_net
