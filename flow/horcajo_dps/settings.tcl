@@ -9,6 +9,7 @@ set core_margin_x 0.216              ;# keeps the M1 and M2 rails off the die ed
 set core_margin_y 0.54
 set partition_master dps_lane
 set bank_macro fakeram_256x128
+set bank_clock_pin clk
 set table_macro fakeram7_64x256
 set table_gap 1.782                  ;# from the west bank's edge, 33 sites
 set macro_orients {{dps_lane R0} {fakeram_256x128 MY} {fakeram7_64x256 MY}}
@@ -58,6 +59,7 @@ set max_routing_layer M7
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}  ;# SLVT, so the local tree keeps within the insertion limit
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
+set eco_slew_margin 15               ;# percent, slew repair on extracted wires; 456 ps was left at 320
 set hold_margin 5                    ;# ps, covers the flat timing's extra hold pessimism
 set shift_hold_margin 20             ;# ps, hold repair in shift mode, on scan and input paths with wide setup slack
 

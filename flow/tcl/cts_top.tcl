@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/horcajo_dps/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PARTITION_INSERTION)
+source $::env(PROJECT_DIR)/flow/tcl/clock_balance.tcl
 set partition_insertion_ps $clock_insertion_ps(core_clk)
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
@@ -177,7 +178,7 @@ insert_buffer -buffer_cell $local_buffer -load_pins $scan_clk_loads -buffer_name
 # 90 ps late, so they move beside the local tap.
 set moved 0
 foreach inst [$block getInsts] {
-    if {![string match $core_reset_sync [$inst getName]]} continue
+    if {![string match $core_reset_sync [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
     $inst setLocation [expr {round($centre)}] [expr {round($band_y + (4 + $moved) * 0.27 * $dbu)}]
     incr moved
 }
@@ -280,9 +281,9 @@ foreach iterm $bank_pins {
     }
     set branch [[$nearest findITerm core_clk] getNet]
     set name [string map {/ _} [[$iterm getInst] getName]]
-    set net [add_buffer $local_buffer clock_${name}_0 $branch $x $band_y]
+    set net [add_buffer $local_buffer clock_${name}_band $branch $x $band_y]
     $iterm connect $net
-    dict set bank_chains [[$iterm getInst] getName] [list $iterm $nearest 1]
+    dict set bank_chains [[$iterm getInst] getName] [list $iterm $nearest]
     puts "TRUNK [[$iterm getInst] getName] on the branch of [$nearest getName]"
 }
 foreach iterm $table_pins {
@@ -316,77 +317,37 @@ estimate_parasitics -placement
 # The top's registers and SRAMs must arrive with the partitions' registers,
 # that is at the partition pin plus the partition's own insertion. The local
 # tap is delayed by buffers until the mean arrivals meet.
-proc pin_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set vertex [lindex [$pin vertices] 0]
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex $vertex rise]
-    return [expr {[dict get $times core_clk slow] * 1e12}]
-}
-proc arrivals {} {
-    set pins 0.0
-    foreach inst $::partitions { set pins [expr {$pins + [pin_arrival [$inst findITerm core_clk]]}] }
-    set pins [expr {$pins / [llength $::partitions]}]
-    set registers [mean_clock_arrival core_clk slow]
-    return [list $pins $registers]
-}
-set delay_count 0
-while {1} {
-    lassign [arrivals] pins registers
-    set target [expr {$pins + $partition_insertion_ps}]
-    puts [format "TRUNK partition pins %.1f ps, partition registers %.1f ps, top registers %.1f ps" $pins $target $registers]
-    if {$registers > $target - $balance_tolerance || $delay_count >= 40} break
-    set tap [[$block findInst clock_local_tap] findITerm A]
-    set near [lmap value [location $tap] { expr {$value / double($dbu)} }]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clock_local_tap/A] \
-        -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count -location $near
-    incr delay_count
+proc placed_mean {clock} {
     detailed_placement
     estimate_parasitics -placement
+    return [mean_clock_arrival $clock slow]
 }
-puts "TRUNK $delay_count delay buffers on the local tap"
+set target [partition_registers $partitions $partition_insertion_ps]
+set count [balance_chain clock_local_tap/A clock_local_delay_ {placed_mean core_clk} $target $balance_tolerance $delay_buffer]
+puts [format "TRUNK partition registers %.1f ps, top registers %.1f ps, %d delay buffers on the local tap" \
+    $target [mean_clock_arrival core_clk slow] $count]
 
 # The AHB tap is delayed in the same way, so that in shift mode, where
 # scan_clk drives both trees, the AHB registers are clocked with the core
 # registers that their scan paths reach.
-set ahb_delay_count 0
-while {1} {
-    set ahb_mean [mean_clock_arrival hclk slow]
-    set core_mean [mean_clock_arrival core_clk slow]
-    puts [format "TRUNK AHB registers %.1f ps, core registers %.1f ps" $ahb_mean $core_mean]
-    if {$ahb_mean > $core_mean - $balance_tolerance || $ahb_delay_count >= 60} break
-    set near [lmap value [location [[$block findInst clock_ahb_tap] findITerm A]] { expr {$value / double($dbu)} }]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clock_ahb_tap/A] \
-        -buffer_name clock_ahb_delay_$ahb_delay_count -net_name clock_ahb_delay_net_$ahb_delay_count -location $near
-    incr ahb_delay_count
-    detailed_placement
-    estimate_parasitics -placement
-}
-puts "TRUNK $ahb_delay_count delay buffers on the AHB tap"
+set target [mean_clock_arrival core_clk slow]
+set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ {placed_mean hclk} $target $balance_tolerance $delay_buffer 60]
+puts [format "TRUNK core registers %.1f ps, AHB registers %.1f ps, %d delay buffers on the AHB tap" \
+    $target [mean_clock_arrival hclk slow] $count]
 
 # Each bank's chain grows until the bank is clocked with its partition's
 # registers.
-proc sram_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [expr {[dict get $times core_clk slow] * 1e12}]
+proc placed_pin {name} {
+    detailed_placement
+    estimate_parasitics -placement
+    return [pin_arrival $name]
 }
 dict for {bank chain} $bank_chains {
-    lassign $chain iterm partition count
-    while {$count < 40} {
-        set target [expr {[pin_arrival [$partition findITerm core_clk]] + $partition_insertion_ps}]
-        set arrival [sram_arrival $iterm]
-        if {$arrival > $target - $balance_tolerance} break
-        set near [lmap value [location $iterm] { expr {$value / double($dbu)} }]
-        set name [string map {/ _} $bank]
-        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $bank/[[$iterm getMTerm] getName]] \
-            -buffer_name clock_${name}_$count -net_name clock_${name}_net_$count -location $near
-        incr count
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts [format "TRUNK %s clocked at %.1f ps against its partition's registers at %.1f ps, %d buffers" $bank $arrival $target $count]
+    lassign $chain iterm partition
+    set target [expr {[pin_arrival [$partition getName]/core_clk] + $partition_insertion_ps}]
+    set pin [iterm_name $iterm]
+    set count [balance_chain $pin clock_[string map {/ _} $bank]_delay_ [list placed_pin $pin] $target $balance_tolerance $delay_buffer]
+    puts [format "TRUNK %s clocked at %.1f ps against its partition's registers at %.1f ps, %d buffers" $bank [pin_arrival $pin] $target $count]
 }
 
 # PORT BUDGETS AFTER THE TREE

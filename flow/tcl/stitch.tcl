@@ -118,15 +118,33 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         # one partition to scan_out. The top's own flops go after the
         # partition, behind a lockup latch beside its last chain output,
         # because the partition's tree ends later than the top's local one.
+        # Buffers that placement put on the port's wire go with it.
         set previous_net [$out_term getNet]
         set part_out ""
-        if {$previous_net ne "NULL"} {
+        set buffers {}
+        while {$previous_net ne "NULL" && $part_out eq ""} {
+            set driver ""
             foreach iterm [$previous_net getITerms] {
-                if {[[[$iterm getInst] getMaster] getName] eq $partition_master && [$iterm isOutputSignal]} { set part_out $iterm }
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getInst] getMaster]
+            if {[$master getName] eq $partition_master} {
+                set part_out $driver
+            } elseif {[string match BUF* [$master getName]]} {
+                lappend buffers [$driver getInst]
+                set previous_net [[[$driver getInst] findITerm A] getNet]
+            } else {
+                break
             }
         }
         if {$part_out eq ""} { error "SCAN scan_out\[$chain\] is not driven by a partition's chain output" }
         $out_term disconnect
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        }
         lassign [$part_out getAvgXY] found x y
         set part_clock [[[$part_out getInst] findITerm $partition_clock_pin] getNet]
         set previous_net [add_lockup $previous_net $part_clock $x $y]

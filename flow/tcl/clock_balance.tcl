@@ -1,0 +1,52 @@
+# Clock arrivals at the slow corner in ps, and delay chains that move a tap's
+# arrival, for the top's tree and its ECO.
+
+proc pin_arrival {name} {
+    set pin [get_pins $name]
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Mean arrival at the partitions' registers: their clock pins plus the
+# partition's own insertion.
+proc partition_registers {partitions insertion} {
+    set sum 0.0
+    foreach inst $partitions { set sum [expr {$sum + [pin_arrival [$inst getName]/core_clk]}] }
+    return [expr {$sum / [llength $partitions] + $insertion}]
+}
+
+# Adds delay buffers ahead of load_pin until the arrival that the script
+# measure gives reaches target within the tolerance, or removes the chain's
+# own buffers (named prefix*) when it is late. Returns the change in buffers.
+proc balance_chain {load_pin prefix measure target tolerance buffer {limit 40}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set change 0
+    for {set step 0} {$step < $limit} {incr step} {
+        set arrival [uplevel #0 $measure]
+        if {$arrival < $target - $tolerance} {
+            set pin [get_pins $load_pin]
+            set inst [$block findInst [file dirname $load_pin]]
+            lassign [[$inst findITerm [file tail $load_pin]] getAvgXY] found x y
+            set name ${prefix}[incr ::balance_serial]
+            insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr change
+        } elseif {$arrival > $target + $tolerance} {
+            set net [get_nets -of_objects [get_pins $load_pin]]
+            set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+            if {[llength $driver] != 1 || ![string match $prefix* [get_full_name $driver]]} break
+            remove_buffers [get_full_name $driver]
+            incr change -1
+        } else {
+            break
+        }
+    }
+    return $change
+}
+set ::balance_serial 0
