@@ -73,7 +73,7 @@ foreach flavour {R L SL} {
 
 # TRUNK
 set trunk_buffer BUFx16f_ASAP7_75t_SL      ;# LVT repeaters left the partition pins at 391 ps
-set trunk_step 80.0                  ;# um between repeaters
+set trunk_step 120.0                 ;# um between repeaters, on M6 at double width (38 ps a stage at 80 um on M4)
 set local_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps
