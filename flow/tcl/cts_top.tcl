@@ -162,15 +162,16 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CLOCK PORT BUFFER
-# buffer_ports leaves clock inputs alone, so scan_clk gets its buffer here.
+# buffer_ports leaves clock inputs alone, and insert_buffer refuses the
+# dont_touch clock muxes behind scan_clk, so its buffer is put in by hand.
 set scan_clk_net [[$block findBTerm scan_clk] getNet]
-set scan_clk_loads {}
-foreach iterm [$scan_clk_net getITerms] {
-    lappend scan_clk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+set scan_clk_loads [$scan_clk_net getITerms]
+lassign [location [lindex $scan_clk_loads 0]] x y
+set scan_clk_buffered [add_buffer $local_buffer scan_clk_port_buffer $scan_clk_net $x $y]
+foreach iterm $scan_clk_loads {
+    $iterm disconnect
+    $iterm connect $scan_clk_buffered
 }
-lassign [location [lindex [$scan_clk_net getITerms] 0]] x y
-insert_buffer -buffer_cell $local_buffer -load_pins $scan_clk_loads -buffer_name scan_clk_port_buffer \
-    -net_name scan_clk_port_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
 # CORE RESET SYNCHRONIZER
 # Its flops are port registers of core_rst_n, so they must be clocked near the
