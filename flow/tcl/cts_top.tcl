@@ -169,8 +169,12 @@ set scan_clk_loads [$scan_clk_net getITerms]
 lassign [location [lindex $scan_clk_loads 0]] x y
 set scan_clk_buffered [add_buffer $local_buffer scan_clk_port_buffer $scan_clk_net $x $y]
 foreach iterm $scan_clk_loads {
+    set mux [$iterm getInst]
+    set held [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
     $iterm disconnect
     $iterm connect $scan_clk_buffered
+    $mux setDoNotTouch $held
 }
 
 # CORE RESET SYNCHRONIZER
