@@ -78,4 +78,5 @@ set local_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps
 set ahb_reset_sync {u_clock_entry/u_ahb_reset_sync/*}  ;# moved to the AHB registers before the tree
+set ahb_sink_radius 120.0            ;# um from the AHB registers' centroid, beyond which a register moves to it
 set core_reset_sync {u_clock_entry/u_core_reset_sync/*}  ;# moved beside the local tap before the tree

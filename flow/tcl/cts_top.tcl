@@ -205,11 +205,11 @@ foreach iterm $local_sinks {
 }
 
 # AHB TREE
-# The AHB registers hang on a tap of their own at their centroid. The AHB
-# reset synchronizer, placed beside the hclk mux near hresetn, moves beside the
-# tap, next to the registers that it resets, so that the net's sinks form one
-# cluster. Given a tap beside the mux, 300 um from most of its sinks, the tree
-# builder cloned the tap towards them and left the clone's net with no tree.
+# The AHB registers hang on a tap of their own at their centroid. Registers
+# far from it move beside the tap: the AHB reset synchronizer, placed beside
+# the hclk mux, and address-phase registers that the placer keeps by the
+# AHB pins, whose inputs have half a cycle. The tree builder clones a tap
+# towards a distant group of sinks and leaves the clone's net with no tree.
 set ahb_root [$block findNet ahb_clock]
 set ahb_sinks {}
 set ahb_sum_x 0.0
@@ -229,15 +229,17 @@ set ahb_y [expr {$ahb_sum_y / $ahb_count}]
 set moved 0
 foreach iterm $ahb_sinks {
     set inst [$iterm getInst]
-    if {![string match $ahb_reset_sync [$inst getName]]} continue
-    $inst setLocation [expr {round($ahb_x)}] [expr {round($ahb_y + (2 + $moved) * 0.27 * $dbu)}]
+    lassign [location $iterm] x y
+    set distance [expr {(abs($x - $ahb_x) + abs($y - $ahb_y)) / $dbu}]
+    if {$distance < $ahb_sink_radius && ![string match $ahb_reset_sync [$inst getName]]} continue
+    $inst setLocation [expr {round($ahb_x + ($moved % 8) * 2.0 * $dbu)}] [expr {round($ahb_y + (2 + $moved / 8) * 0.27 * $dbu)}]
     incr moved
 }
 foreach iterm $ahb_sinks { $iterm disconnect }
 set ahb_net [add_buffer $local_buffer clock_ahb_tap $ahb_root $ahb_x $ahb_y]
 foreach iterm $ahb_sinks { $iterm connect $ahb_net }
 lappend tree_nets [$ahb_net getName]
-puts [format "TRUNK AHB tap at (%.1f, %.1f) um for %d sinks, %d reset synchronizer flops moved beside it" \
+puts [format "TRUNK AHB tap at (%.1f, %.1f) um for %d sinks, %d distant ones moved beside it" \
     [expr {$ahb_x / $dbu}] [expr {$ahb_y / $dbu}] [llength $ahb_sinks] $moved]
 clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
