@@ -32,3 +32,5 @@ bench-top:
 include flow/flow.mk
 include flow/checks.mk
 include flow/sim.mk
+include flow/views.mk
+include flow/gray_doc.mk
