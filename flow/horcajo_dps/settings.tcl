@@ -11,12 +11,13 @@ set partition_master dps_lane
 set bank_macro fakeram_256x128
 set bank_clock_pin clk
 set table_macro fakeram7_64x256
+set table_clock_pin clk
 set table_gap 1.782                  ;# from the west bank's edge, 33 sites
 set macro_orients {{dps_lane R0} {fakeram_256x128 MY} {fakeram7_64x256 MY}}
 set macro_count 17
 set macro_halo 2.0                   ;# rows are cut this far from every macro
 set partition_gap_limit 12.0
-set entry_cells {u_clock_entry/u_*clock_mux/* u_clock_entry/u_*reset_sync/*}
+set entry_cells {u_clock_entry/u_*clock_mux/*}
 set entry_region 30.0                ;# um square at the northeast corner
 
 # PINS
@@ -79,4 +80,5 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps
 set ahb_reset_sync {u_clock_entry/u_ahb_reset_sync/*}  ;# moved to the AHB registers before the tree
 set ahb_sink_radius 120.0            ;# um from the AHB registers' centroid, beyond which a register moves to it
-set core_reset_sync {u_clock_entry/u_core_reset_sync/*}  ;# moved beside the local tap before the tree
+set core_clock_net core_clock
+set ahb_clock_net ahb_clock

@@ -1,11 +1,18 @@
 # Clock arrivals at the slow corner in ps, and delay chains that move a tap's
 # arrival, for the top's tree and its ECO.
 
-proc pin_arrival {name} {
+proc pin_arrival {name {clock core_clk}} {
     set pin [get_pins $name]
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [expr {[dict get $times core_clk slow] * 1e12}]
+    return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "[$net getName] has no driver"
 }
 
 proc iterm_name {iterm} {

@@ -91,20 +91,24 @@ set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
 
 # TRUNK
 # From the mux south to the band, then west along the band to the centre,
-# with a repeater beside the mux, whose own drive is weak, and then every
-# trunk_step.
+# with a repeater beside the mux, whose own drive is weak, and then evenly
+# spaced repeaters at most trunk_step apart.
 set mux_iterm ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} { set mux_iterm $iterm }
 }
 lassign [location $mux_iterm] mux_x mux_y
-set step [expr {$trunk_step * $dbu}]
+set drop [expr {$mux_y - $band_y}]
+set length [expr {$drop + $mux_x - $centre}]
+set segments [expr {int(ceil($length / ($trunk_step * $dbu)))}]
 set points [list [list $mux_x $mux_y]]
-for {set y [expr {$mux_y - $step}]} {$y > $band_y + $step / 2} {set y [expr {$y - $step}]} {
-    lappend points [list $mux_x $y]
-}
-for {set x $mux_x} {$x > $centre + $step / 2} {set x [expr {$x - $step}]} {
-    lappend points [list $x $band_y]
+for {set segment 1} {$segment < $segments} {incr segment} {
+    set along [expr {$length * $segment / $segments}]
+    if {$along <= $drop} {
+        lappend points [list $mux_x [expr {$mux_y - $along}]]
+    } else {
+        lappend points [list [expr {$mux_x - ($along - $drop)}] $band_y]
+    }
 }
 foreach iterm [concat $partition_pins $sram_pins $local_sinks] { $iterm disconnect }
 set net $root_net
@@ -177,18 +181,6 @@ foreach iterm $scan_clk_loads {
     $mux setDoNotTouch $held
 }
 
-# CORE RESET SYNCHRONIZER
-# Its flops are port registers of core_rst_n, so they must be clocked near the
-# mean. Placed by the clock entry at the corner, they took a leaf of their own
-# 90 ps late, so they move beside the local tap.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match $core_reset_sync [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
-    $inst setLocation [expr {round($centre)}] [expr {round($band_y + (4 + $moved) * 0.27 * $dbu)}]
-    incr moved
-}
-puts "TRUNK $moved core reset synchronizer flops moved beside the local tap"
-
 # LOCAL TREE
 # Every other core clock sink hangs on a tap at the centre. The SRAM clock
 # pins are kept off it while the tree is built, because the tree builder
@@ -255,20 +247,9 @@ foreach net [$block getNets] {
 # Each bank takes its partition's branch through a chain of delay buffers,
 # so that it is clocked with the partition's registers, which launch its write
 # data and capture its read data. The chain starts on the band, so that the
-# wire up to the bank hangs on the chain and not on the partitions' branch. The table takes the
-# nearest leaf of the local tree.
-set leaves {}
-foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {![string match clknet_leaf_*_clock_local_tap_out [$net getName]]} continue
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr flops }
-    }
-    if {$flops} { lappend leaves [list $net {*}[location $output]] }
-}
+# wire up to the bank hangs on the chain and not on the partitions' branch.
+# The table takes a chain from the local tap, since the nearest leaf clocked
+# it 127 ps after the top's registers.
 set bank_pins {}
 set bank_chains {}
 set table_pins {}
@@ -294,19 +275,10 @@ foreach iterm $bank_pins {
     puts "TRUNK [[$iterm getInst] getName] on the branch of [$nearest getName]"
 }
 foreach iterm $table_pins {
-    lassign [location $iterm] x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-    puts "TRUNK [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um away"
+    lassign [location [[$block findInst clock_local_tap] findITerm Y]] x y
+    set name [string map {/ _} [[$iterm getInst] getName]]
+    $iterm connect [add_buffer $local_buffer clock_${name}_start $local_net $x $y]
+    puts "TRUNK [[$iterm getInst] getName] on the local tap"
 }
 
 # NON-DEFAULT RULE
@@ -324,6 +296,11 @@ estimate_parasitics -placement
 # The top's registers and SRAMs must arrive with the partitions' registers,
 # that is at the partition pin plus the partition's own insertion. The local
 # tap is delayed by buffers until the mean arrivals meet.
+proc placed_pin {name} {
+    detailed_placement
+    estimate_parasitics -placement
+    return [pin_arrival $name]
+}
 proc placed_mean {clock} {
     detailed_placement
     estimate_parasitics -placement
@@ -335,20 +312,35 @@ puts [format "TRUNK partition registers %.1f ps, top registers %.1f ps, %d delay
     $target [mean_clock_arrival core_clk slow] $count]
 
 # The AHB tap is delayed in the same way, so that in shift mode, where
-# scan_clk drives both trees, the AHB registers are clocked with the core
-# registers that their scan paths reach.
+# scan_clk drives both clock muxes, the AHB registers are clocked with the core
+# registers that their scan paths reach. hclk has its own port, so the
+# insertion is counted from each mux's output.
+proc insertion_from {clock mux_pin} {
+    return [expr {[mean_clock_arrival $clock slow] - [pin_arrival $mux_pin $clock]}]
+}
+proc placed_insertion {clock mux_pin} {
+    detailed_placement
+    estimate_parasitics -placement
+    return [insertion_from $clock $mux_pin]
+}
+set core_mux [iterm_name [net_driver [$block findNet $core_clock_net]]]
+set ahb_mux [iterm_name [net_driver [$block findNet $ahb_clock_net]]]
+set target [insertion_from core_clk $core_mux]
+set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list placed_insertion hclk $ahb_mux] $target $balance_tolerance $delay_buffer 60]
+puts [format "TRUNK from the muxes: core registers %.1f ps, AHB registers %.1f ps, %d delay buffers on the AHB tap" \
+    $target [insertion_from hclk $ahb_mux] $count]
+
+# The table takes a chain from the local tap until it is clocked with the
+# top's registers.
 set target [mean_clock_arrival core_clk slow]
-set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ {placed_mean hclk} $target $balance_tolerance $delay_buffer 60]
-puts [format "TRUNK core registers %.1f ps, AHB registers %.1f ps, %d delay buffers on the AHB tap" \
-    $target [mean_clock_arrival hclk slow] $count]
+foreach iterm $table_pins {
+    set pin [iterm_name $iterm]
+    set count [balance_chain $pin clock_[string map {/ _} [[$iterm getInst] getName]]_delay_ [list placed_pin $pin] $target $balance_tolerance $delay_buffer]
+    puts [format "TRUNK %s clocked at %.1f ps against the top's registers at %.1f ps, %d buffers" [[$iterm getInst] getName] [pin_arrival $pin] $target $count]
+}
 
 # Each bank's chain grows until the bank is clocked with its partition's
 # registers.
-proc placed_pin {name} {
-    detailed_placement
-    estimate_parasitics -placement
-    return [pin_arrival $name]
-}
 dict for {bank chain} $bank_chains {
     lassign $chain iterm partition
     set target [expr {[pin_arrival [$partition getName]/core_clk] + $partition_insertion_ps}]

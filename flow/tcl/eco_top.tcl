@@ -59,10 +59,23 @@ set count [balance_chain clock_local_tap/A clock_local_delay_ {mean_clock_arriva
 puts [format "ECO partition registers %.1f ps, top registers %.1f ps, local tap %+d delay buffers" \
     $target [mean_clock_arrival core_clk slow] $count]
 
+proc insertion_from {clock mux_pin} {
+    return [expr {[mean_clock_arrival $clock slow] - [pin_arrival $mux_pin $clock]}]
+}
+set core_mux [iterm_name [net_driver [$block findNet $core_clock_net]]]
+set ahb_mux [iterm_name [net_driver [$block findNet $ahb_clock_net]]]
+set target [insertion_from core_clk $core_mux]
+set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list insertion_from hclk $ahb_mux] $target $balance_tolerance $delay_buffer 60]
+puts [format "ECO from the muxes: core registers %.1f ps, AHB registers %.1f ps, AHB tap %+d delay buffers" \
+    $target [insertion_from hclk $ahb_mux] $count]
+
 set target [mean_clock_arrival core_clk slow]
-set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ {mean_clock_arrival hclk slow} $target $balance_tolerance $delay_buffer 60]
-puts [format "ECO core registers %.1f ps, AHB registers %.1f ps, AHB tap %+d delay buffers" \
-    $target [mean_clock_arrival hclk slow] $count]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $table_macro} continue
+    set pin [iterm_name [$inst findITerm $table_clock_pin]]
+    set count [balance_chain $pin clock_[string map {/ _} [$inst getName]]_delay_ [list pin_arrival $pin] $target $balance_tolerance $delay_buffer]
+    puts [format "ECO %s clocked at %.1f ps against %.1f ps, %+d delay buffers" [$inst getName] [pin_arrival $pin] $target $count]
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $bank_macro} continue

@@ -63,8 +63,10 @@ set table_y [snap [expr {$bank_y + $bank_height - [microns [$table getHeight]]}]
 place_macro -macro_name [instance_of $table_macro u_coef/*] -location [list $table_x $table_y] -orientation MY
 
 # CLOCK ENTRY
-# The clock muxes and reset synchronizers are held to the northeast corner,
-# beside their ports, so that the trees start there.
+# The clock muxes are held to the northeast corner, beside their ports, so
+# that the trees start there. The reset synchronizers are placed with their
+# loads, since their flops are port registers that must take a leaf near the
+# mean (at the corner the core one was clocked 90 ps late).
 set corner_box [list [expr {round(($die_width - $entry_region) * $dbu)}] [expr {round(($die_height - $entry_region) * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 set region [odb::dbRegion_create $block clock_entry]
