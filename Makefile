@@ -34,3 +34,4 @@ include flow/checks.mk
 include flow/sim.mk
 include flow/views.mk
 include flow/gray_doc.mk
+include flow/skew.mk

@@ -25,7 +25,7 @@ marked planned does not exist yet.
    "R8", "40 + 40 + 20 ps of nominal skew is already 100 ps, and the 5% derate on 330 to 480 ps of unshared branch adds 33 to 48 ps.", "high", "60 ps of nominal skew (trunk 25, partition 25, top local 10) and about 35 ps for the derate. Every core_clk sink is tapped at or after the band centre.", "Flat clock script at SS with the derates, insertion and skew over top and partition registers, in a run record (planned)."
    "R9", "About 680 um from the northeast port to a partition pin. RVT repeaters at 0.46 ps/um give 360 to 400 ps against 330, and 560 to 600 ps of insertion against 595.", "medium", "LVT (SLVT where needed) BUFx12f or BUFx16f on M6 and M7 with double width and spacing, and a trunk budget of 300 ps.", "Flat clock script at SS, trunk latency to each partition pin, in a run record (planned)."
    "C1", "After a deadline release a lane can end up one packet out of step, because the plan did not say when a lane's position advances. Its packet for the released position, completing late, is taken for the next one.", "high", "The release carries the position. Each lane decides once per position between its packet and zeros and advances its own position at that decision. A packet that completes later is behind and is discarded.", "errors run. Murphi model of the lane messages, whose counterexample of a released head being discarded settled the rule."
-   "C2", "Lanes at +300 and -300 ppm drift apart by about 0.16 words per subframe, so the skew leaves the 12-word deskew range after about 74 subframes of a 2,048-subframe frame.", "high", "Sender rule: the sensor pads each lane with SKIP or IDLE so that the skew between lanes, drift included, stays within 12 words for the whole frame.", "skew_ppm run (two seeds, 12 words of skew, +/-300 ppm, nothing lost). A run over 2,048 subframes is too long for the testbench and is not run."
+   "C2", "Lanes at +300 and -300 ppm drift apart by about 0.16 words per subframe, so the skew leaves the 12-word deskew range after about 74 subframes of a 2,048-subframe frame.", "high", "Sender rule: the sensor pads each lane with SKIP or IDLE so that the skew between lanes, drift included, stays within 12 words for the whole frame.", "skew_ppm run of the testbench (two seeds, 12 words of skew, +/-300 ppm, nothing lost), and the long skew run skew-long-1 (make skew-long: three cases of four frames of 2,048 subframes, lane 0 at +300 and lane 7 at -300 ppm among them, every word traced, nothing lost, duplicated or misplaced)."
    "C3", "A packet lost on all eight lanes never starts the release deadline, so the slice waits for ever, or after a long outage the lanes return far ahead and flood the deskew FIFOs.", "high", "Gap timeout of 2,048 cycles after each release. The frame is aborted, counted and signalled, and the sequencer resynchronizes at the next subframe 0.", "gap_abort run. Murphi model of the lane messages."
    "C4", "A core reset alone cleared the core side's configuration while the AHB registers still showed it, so the slice ran on reset values.", "high", "The configuration is copied continuously from the hclk registers, and the sequencer leaves resync only after a complete reload.", "resets run: core reset alone, without reprogramming, resumes with the programmed SUBFRAMES."
    "C5", "A limit on one tready-low time does not bound repeated short stalls, which add up within a frame and overflow the deskew FIFO.", "high", "Pause budget of 128 cycles per frame (16 held solve slots), derived from the deskew FIFO and published as the interface limit. Beyond it the frame's results are dropped.", "backpressure run: 128 tready-low cycles per frame in several patterns, tready low every second cycle among them, lose nothing, and a longer stall drops the frame, counts it, raises irq and resumes with tuser at the next frame."
