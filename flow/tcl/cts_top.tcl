@@ -288,7 +288,12 @@ foreach iterm $table_pins {
 create_ndr -name trunk_rule -spacing *2 -width {M6 *2 M7 *2}
 foreach net $trunk_nets { assign_ndr -ndr trunk_rule -net [$net getName] }
 
+# Long clock wires are buffered ahead of the balance, since the AHB root runs
+# 300 um from its mux, and unbuffered it read 160 ps late, so the AHB tap was
+# short of its delay once repaired.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
@@ -357,8 +362,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_clock_nets
-
 # Nothing can be inserted ahead of the dont_touch clock muxes, so the repairs
 # here and after routing must leave the clock ports' nets into them alone,
 # through any port buffers. The tree builder and repair_clock_nets, which stop
