@@ -1,11 +1,15 @@
 horcajo-dps integration notes
 =============================
 
-horcajo_dps is one depth slice of the camera processor, hardened as a block of
-625.1 x 208.4 um with eight dps_lane partitions, eight accumulator banks and
-the coefficient table inside. The die carries eight such slices. These notes
-give what chip integration needs beyond the interface specification
-(doc/interface.rst), which defines every port and register.
+horcajo_dps is one depth slice of the camera processor. It receives eight
+serial lanes from the SPAD sensor, adds their photon counts into eight
+accumulator banks over frames of up to 2,048 subframes, solves every pixel of
+its 64 x 32 tile at frame end and sends the results on AXI4-Stream. Software
+reaches its registers and its coefficient table over AHB-Lite. The slice is
+hardened as one block of 625.1 x 208.7 um with eight dps_lane partitions, the
+eight banks and the coefficient table inside, and the die carries eight such
+blocks. These notes give what chip integration needs beyond the interface
+specification, which defines every port and register.
 
 Hand-off views
 --------------
@@ -29,23 +33,144 @@ LEVEL.func.sdc, LEVEL.shift.sdc  constraints of each mode as timed on the
 The timing models are written from the functional constraints without
 set_driving_cell, so no arc carries the clock port's driver. Every figure that
 rests on the SRAMs rests on their typical-only views, which the constraints
-derate by 10%, and is an estimate.
+derate by 10%, and is an estimate. ``make views-load`` reads the views of both
+levels back at SS and FF in both modes and ends with PASS or FAIL for each.
 
-Floorplan and pins
-------------------
+Outline
+-------
 
-The partitions stand in a row along the south edge, lane 0 westmost, each with
-its bank above it and the table at the north centre. Each lane's ports
-(rx_clkN, rx_rst_nN, laneN_data, laneN_ctrl) sit on the south edge below
-their partition. AHB-Lite, hclk, hresetn and irq are on the east edge. The
-stream, frame_sync and the scan ports are on the north edge, and the clock
-entry (core_clk, scan_clk, core_rst_n, test_mode, scan_en) takes the last
-20 um of the north edge at the northeast corner. Signal pins are on M5 (north
-and south) and M4 (east). The block routes up to M7, so M8 and M9 above it
-are its supply sheet and the chip's bumps.
+The block is a stack of rows. From south to north:
+
+============== =========== ====================================================
+row            height (um) contents
+============== =========== ====================================================
+strip          10          port buffers of the lane ports
+partition row  100.71      u_lane0 to u_lane7 (69.12 um wide, R0), lane 0
+                           westmost, 10 um channels and 1 um at the west and
+                           east edges
+band           10          core_clk trunk, seq_* and coef_bin wires
+bank row       84.0        u_bank0 to u_bank7 (16.72 x 84.0 um, MY) at the west
+                           end of each partition's footprint, u_coef (33.25 x
+                           46.8 um, MY) east of u_bank3 at the top of the row
+north margin   4
+============== =========== ====================================================
+
+The width is 8 x 69.12 + 7 x 10 + 2 x 1 = 624.96 um, which the floorplan
+rounds up to 625.104 um on the 0.432 um grid. The height is 10 + 100.71 + 10
++ 84.0 + 4 = 208.71 um, a whole number of 0.27 um rows. The partitions and the
+banks set the outline, and the top's own cells fill little of the space around
+them.
+
+=============================== ========================== ============ ==============
+figure                          value                      limit        run
+=============================== ========================== ============ ==============
+die at placement                625.1 x 208.4 um, 3.00:1   about 3:1    top-place-1
+die area, routed                130,465 um2                131,000 um2  top-signoff-1
+cells and macros                71,464 um2, 55%            \-           top-signoff-1
+gaps next to a partition        10 um, 1 um at the edges   12 um        top-place-1
+=============================== ========================== ============ ==============
+
+top-place-1 was built on the partition of lane-place-1, which was 100.44 um
+high. The routed partition is 100.71 um high (6,961 um2 in lane-route-3), so
+the routed top is 625.1 x 208.7 um, which its die area and its bump pitch of
+69.57 um both show. The limit is the locked sign-off goal of the top.
+
+Signals route on M2 to M7 and clock nets on M5 to M7. The trunk has a rule of
+double width on M6 and M7 and double spacing on every layer. The partitions'
+abstracts block M1 to M6, so M7 is the only signal layer over a partition.
+The SRAM obstructions stop at M4, and the coefficient bus and the result buses
+cross the bank row on M5 to M7.
+
+M8 and M9 carry no signal of the block. They hold its supply sheet (below),
+whose straps cover half of each layer, and the block's supply pins are on M9.
+The plan (Power) takes both layers as the block's own. Whether the abstract
+leaves the gaps between the straps open to the chip is not checked, because
+``make views`` has not been run on the routed top.
+
+Pins
+----
+
+Every signal pin is on M5 (north and south edges) or M4 (east edge), at least
+two tracks from the next.
+
+====== ======================================================= ========= ===== =========================================
+edge   ports                                                   pins      layer place
+====== ======================================================= ========= ===== =========================================
+south  rx_clkN, rx_rst_nN, laneN_data[31:0], laneN_ctrl        35 a lane M5    under partition N, x = 1 + 79.12N to
+                                                                               70.12 + 79.12N um
+north  core_clk, scan_clk, core_rst_n, test_mode, scan_en      5         M5    the last 20 um at the northeast corner
+north  m_axis_tdata[63:0], m_axis_tvalid, m_axis_tready,       85        M5    from a quarter of the width (156 um) to
+       m_axis_tlast, m_axis_tuser, frame_sync, scan_in[7:0],                   the clock entry
+       scan_out[7:0]
+east   ahb_* (93 pins), hclk, hresetn, irq                     96        M4    above the partition row, y = 120.7 um
+                                                                               to the north edge
+====== ======================================================= ========= ===== =========================================
+
+The east pins stay above the partition row because lane 7's partition leaves
+only the 1 um edge margin beside it. In top-route-1 the pins spread over the
+whole east edge, and global routing overflowed on the AHB nets there.
+
+Power
+-----
+
+VDD and VSS reach the block on M9. The grid of the top:
+
+====== ========== ================= ==================================================
+layer  width (um) pitch of one rail use
+====== ========== ================= ==================================================
+M1, M2 0.018      0.54              rails of the top's rows
+M5     0.12       5.4               top's rows, stop at the partitions, join the
+                                    SRAMs' M4 supply pins
+M6     0.288      5.4               top's rows, stop at the partitions
+M7     0.544      10.8              cross the whole block, land on the partitions'
+                                    M6 supply pins
+M8     1.6        6.4               supply sheet, each rail a quarter of the layer
+M9     1.6        6.4               supply sheet and supply pins, a quarter of the
+                                    layer for each rail
+====== ========== ================= ==================================================
+
+The bump grid of the plan (Power) has a pitch of a third of the block height,
+69.57 um on the routed top, with nine columns and three rows of 16 um pads.
+The bumps sit at x = 34.27 + 69.57 i and y = 34.79 + 69.57 j um (i = 0 to 8,
+j = 0 to 2), VDD where i + j is even (14 bumps) and VSS where it is odd
+(13 bumps). ``make bump-sources`` writes the feed points from the routed
+database into signoff/horcajo_dps.sources.toml. Every M9 strap of a bump's net
+under its pad is a feed point, 37 for VDD and 36 for VSS in top-signoff-1.
+
+Static drop:
+
+=================== ========================================= ========= ==============================
+rail                drop                                      limit     run
+=================== ========================================= ========= ==============================
+VDD, top            1.90% (13.3 mV)                           2.0%      top-signoff-1
+VSS, top            1.44%                                     2.0%      top-signoff-1
+dps_lane            0.36%                                     1.0%      lane-route-3
+both levels         2.26%, the lane's drop and the top's VDD  3%        lane-route-3 and top-signoff-1
+                    drop added
+=================== ========================================= ========= ==============================
+
+The worst drop lies at the coefficient table. The top's figures are estimates,
+because they rest on the partitions' abstracts and on the fixed powers that the
+sign-off configuration gives the SRAMs (2 mW a bank, 4 mW for the table).
+Sign-off's power figure for the block is 109.6 mW, 103.1 mW of it in the
+partitions and SRAMs (top-signoff-1). The analysis covers the block only, from
+the feed points down, so the chip's own drop above M9 adds to it.
 
 Clocks
 ------
+
+============ ============================= ============ ==================
+clock        port                          period       uncertainty,
+                                                        setup / hold
+============ ============================= ============ ==================
+core_clk     core_clk, northeast corner    1.000 ns     30 / 10 ps
+rx_clkN      rx_clkN, south, under lane N  9.997 ns     300 / 10 ps
+hclk         hclk, east edge               4.000 ns     120 / 10 ps
+scan_clk     scan_clk, northeast corner    10.000 ns    100 / 10 ps
+============ ============================= ============ ==================
+
+rx_clkN is timed at 9.997 ns, the period of a lane at +300 ppm. scan_clk is
+defined in shift mode only, and the other three in functional mode only.
 
 core_clk enters at the northeast corner. A trunk of SLVT BUFx16f repeaters runs
 from the clock mux along the band between the partitions and the banks to the
@@ -59,27 +184,359 @@ rx_clkN reaches only lane N's receiver. hclk and scan_clk enter through the
 clock entry's muxes. The AHB registers hang on a tap of their own at their
 centroid. In shift mode (test_mode = 1) scan_clk drives every tree.
 
-Measured on the routed block (run top-signoff-1), core_clk reaches the
-registers of both levels at up to 803 ps with 377 ps of skew, against the
-specification's 595 ps and 100 ps, and in shift mode the AHB registers are
-clocked about 330 ps before the core registers. Both are open, so these
-latencies will change in the next layout.
+The timing models are written from the routed level with its parasitics and
+propagated clocks. Each clock pin has min_clock_tree_path and
+max_clock_tree_path arcs, the earliest and latest arrival at the registers,
+and the setup, hold and clock-to-output arcs are counted from the clock port,
+so they include its insertion. The chip's tree is balanced against these
+arcs, and the hand-off SDC of each mode gives the port budgets below.
 
-Power
------
+Measured figures
+~~~~~~~~~~~~~~~~
 
-VDD and VSS reach the block on M9. The bump grid that the plan derives has a
-pitch of the block height over three (69.5 um), nine columns and three rows,
-VDD and VSS alternating. The static drop that sign-off reports is computed from
-those bumps (signoff/horcajo_dps.sources.toml, generated by make bump-sources)
-and covers the block only, so the chip's own drop above M9 adds to it.
+These figures are from run top-signoff-1 and will be replaced by those of the
+next full run. They are flat over both levels at SS with the derates (the
+flat-clocks check on that run's netlists and parasitics), except the
+scan_clk figures, which come from its shift-mode hold paths.
+
+================== ===================== ==================== ================== ==============
+clock, from port   sinks                 insertion            skew               limit
+================== ===================== ==================== ================== ==============
+core_clk           partition registers   676 to 763 ps        377 ps over both   595 ps, 100 ps
+                                                              levels
+core_clk           top's registers       up to 803 ps
+rx_clkN            lane N's registers    166 to 168 ps        24.6 to 24.8 ps    350 ps, 80 ps
+hclk               AHB registers         not in the record    \-                 \-
+scan_clk (shift)   AHB registers         about 270 ps         \-                 \-
+scan_clk (shift)   core_clk registers    about 600 ps         \-                 \-
+================== ===================== ==================== ================== ==============
+
+The core_clk insertion and skew are both open. Lanes 4 to 7 are clocked 55 to
+75 ps after lanes 0 to 3, and the tree stage had estimated 606.8 ps at the
+partition registers from placement RC. In shift mode the AHB registers are
+clocked about 330 ps before the core registers. The next layout will change
+all of these latencies.
+
+Port budgets and constraints
+----------------------------
+
+Port delays count from the mean clock arrival at the block's registers. The
+SDC takes as reference the clock pin of the register nearest the mean at every
+corner, and the hand-off SDC names that pin. The lane words are the exception,
+as they are specified at the pin against rx_clkN at the port. Every input is
+driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF. Cells and wires
+are derated by 5% early and late, and the SRAMs by 10% because they have a
+typical view only.
+
+Functional mode (times in ps):
+
+=============== ================================== ======== =========== =========== ==========================================
+interface       ports                              clock    input       output      reason
+                                                            max / min   max / min
+=============== ================================== ======== =========== =========== ==========================================
+lane words      laneN_data, laneN_ctrl             rx_clkN  3,500 / 500 \-          the sensor's window after the rx_clkN
+                                                                                    edge at the pin (interface specification,
+                                                                                    Lane stream)
+lane reset      rx_rst_nN                          rx_clkN  0           \-          makes the lane view's check on its
+                                                                                    reset pin count (exceptions below)
+stream          m_axis_tready                      core_clk 450 / 0     \-          sign-off limit of the top
+stream          m_axis_tdata, m_axis_tvalid,       core_clk \-          450 / 0     sign-off limit of the top
+                m_axis_tlast, m_axis_tuser
+frame sync      frame_sync                         core_clk \-          550 / 0     sign-off limit of the top
+scan            scan_in[7:0], scan_out[7:0]        core_clk 450 / 0     450 / 0     the ASAP7 scan flop's Liberty times SI
+                                                                                    whatever SE holds, so scan paths exist
+                                                                                    in functional mode (top-place-1)
+AHB-Lite        ahb_* inputs, hresetn              hclk     2,000 / 0   \-          half the hclk period. hresetn is
+                                                                                    released on an hclk edge, and the
+                                                                                    register file resets on the port
+AHB-Lite        ahb_hrdata, ahb_hreadyout,         hclk     \-          2,000 / 0   half the hclk period
+                ahb_hresp, irq
+core reset      core_rst_n                         \-       \-          \-          asynchronous, bound only
+=============== ================================== ======== =========== =========== ==========================================
+
+Shift mode (times in ps):
+
+=============== ================================== ======== =========== =========== ==========================================
+interface       ports                              clock    input       output      reason
+                                                            max / min   max / min
+=============== ================================== ======== =========== =========== ==========================================
+every input     all but scan_clk, test_mode,       scan_clk 4,000 / 0   \-          4.0 ns of the 10 ns shift period (plan,
+                scan_en and the resets, the                                         Port budgets of dps_lane)
+                unused clock ports included
+every output    all                                scan_clk \-          4,000 / 0   as above
+resets          core_rst_n, hresetn, rx_rst_nN     \-       \-          \-          asynchronous, bound only
+=============== ================================== ======== =========== =========== ==========================================
+
+Exceptions
+~~~~~~~~~~
+
+No mode has a multicycle path. The functional constraints hold these
+exceptions, each with the reason that its SDC comment gives:
+
+- ``set_case_analysis 0`` on test_mode and scan_en. Functional mode holds the
+  scan controls low, so the clock entry selects core_clk and hclk and the
+  clock gates follow their functional enables.
+- ``set_max_delay 800 -ignore_clock_latency`` and ``set_false_path -hold``
+  from hclk to core_clk. Register and counter transfers use request and
+  acknowledge handshakes with held data, and the bound keeps the held data
+  and its request within one core cycle of each other.
+- The same pair from core_clk to hclk, for the acknowledges and the copied
+  counters that return the same way.
+- ``set_max_delay 800 -ignore_clock_latency`` and ``set_false_path -hold``
+  from core_rst_n. It is asserted asynchronously and released through the core
+  reset synchronizer of the clock entry, so only a bound on its wire is needed.
+- ``set_max_delay 800 -ignore_clock_latency`` and ``set_false_path -hold`` to
+  the partitions' rx_rst_n pins. rx_rst_nN goes straight to its lane, which
+  synchronizes it. The lane's timing view turns the lane's own bound on that
+  pin into a check against rx_clk, so the port is given its lane clock (input
+  delay 0 on rx_clkN) to make that check count, and the bound ends at the pin.
+
+The shift constraints hold two:
+
+- ``set_case_analysis 1`` on test_mode and scan_en. Shift mode selects
+  scan_clk for the core and AHB trees (each lane then takes its core_clk pin
+  for its rx domain) and holds every scan flop on its scan input, with the
+  clock gates open.
+- ``set_max_delay 800 -ignore_clock_latency`` and ``set_false_path -hold``
+  from core_rst_n, hresetn and rx_rst_nN. The resets are asserted
+  asynchronously and released through the reset synchronizers of the clock
+  entry and of each lane in every mode, so in shift mode too they take no
+  input delay, only a bound on their wires.
+
+The partitions' constraints add three, which their timing views carry:
+
+- In functional mode, an 800 ps bound with ``-ignore_clock_latency`` and a
+  hold false path between rx_clk and core_clk in both directions. The elastic
+  buffer's pointers and its flush handshake cross through synchronizers, and
+  the bound keeps each Gray bus inside one core cycle so that its bits stay
+  within one step of each other. Each Gray bus must also keep its delay under
+  800 ps and its bit-to-bit skew under 150 ps, which the Gray bus report
+  measures.
+- In both modes, an 800 ps bound and a hold false path from the lane's
+  rx_rst_n pin, which its own reset synchronizer releases.
+- In shift mode, ``set_false_path -hold`` into the D pins of the elastic
+  buffer's synchronizer first stages. These stages are on no chain and feed
+  only their second stages, which load their scan inputs while scan_en is 1,
+  so their hold check guards nothing. Left in, the shift-mode hold repair put
+  up to 260 ps of delay on read pointer bits (skew 258.6 ps at SS against the
+  Gray bus limit of 150 ps). Setup stays timed.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Inside the block every partition port except the clocks and rx_rst_n is
+registered at its pin. The partitions' functional constraints give the
+partition's share of each path as follows (times in ps, from the mean core_clk
+arrival at the lane's registers). The plan (Port budgets of dps_lane) derives
+the top's share.
+
+=========================================== ====== =========== ====================
+ports                                       dir    max / min   clock
+=========================================== ====== =========== ====================
+seq_*, res_pop, core_rst_n, scan_in         in     600 / 50    core_clk
+bank_rdata                                  in     450 / 50    core_clk
+coef_data, coef_valid                       in     700 / 50    core_clk
+seq_*, res_*, coef_bin, coef_req, scan_out  out    600 / 0     core_clk
+bank_addr, bank_ce, bank_we, bank_wdata     out    400 / 0     core_clk
+lane_data, lane_ctrl                        in     3,600 / 500 rx_clk at the pin
+every port in shift mode                    both   4,000 / 0   scan_clk
+=========================================== ====== =========== ====================
+
+Resets
+------
+
+The interface specification (Resets) defines three resets:
+
+=========== ========================= =================== ================================ ================================
+reset       kind                      minimum length      clears                           stays
+=========== ========================= =================== ================================ ================================
+core_rst_n  asynchronous assertion,   32 core_clk cycles  the core domain, every elastic   AHB registers, rx sides, bank
+            synchronous release                           buffer through its flush         contents
+                                                          handshake
+rx_rst_nN   asynchronous assertion,   5 rx_clkN cycles    lane N's receiver and both sides everything else
+            synchronous release                           of its elastic buffer
+hresetn     asynchronous assertion,   8 hclk cycles       AHB registers, the hclk side of  the core side's configuration,
+            released on an hclk edge                      every crossing                   event counters
+=========== ========================= =================== ================================ ================================
+
+Each clock must run during its reset for the minimum length. core_rst_n is
+synchronized once in the clock entry at the northeast corner and reaches the
+lanes through a pipeline of core_clk registers. Each lane synchronizes its own
+rx_rst_nN. The register file resets on the hresetn port itself, and the hclk
+side of each crossing resets through the AHB reset synchronizer, which also
+takes an assertion while hclk is stopped.
+
+The block guarantees the following after each reset:
+
+- core_rst_n. m_axis_tvalid is low during the reset and until the next
+  frame's first result. The event counters are cleared. The core side reloads
+  its configuration from the AHB registers and stays in resync until the
+  reload is complete, and STATUS bit 0 (core ready) reports it. A coefficient
+  access gets an ERROR response until then, while register accesses are
+  served. The next frame starts at its subframe 0, which overwrites the bank
+  contents.
+- rx_rst_nN. Lane N's words are ignored until the flush handshake of its
+  elastic buffer completes, at most 16 core cycles plus 4 rx_clkN cycles after
+  the reset ends. Its packets in flight are lost and their positions
+  zero-filled. A lane whose rx_clkN stays stopped stays in flush, and the
+  release deadline zero-fills its positions.
+- hresetn. During the reset ahb_hreadyout is 1 and ahb_hresp is OKAY, and
+  transfers are ignored. A transfer in the first cycle after the reset is
+  served. The registers read their reset values while the core side runs on
+  with its last configuration until CTRL or SUBFRAMES is written again. The
+  event counters are not cleared.
+
+The specification sets no order between the resets, and each may be applied
+alone. At power-up we apply them as follows:
+
+1. Assert all resets with the supply. The assertions are asynchronous and need
+   no clock.
+2. Start core_clk and hclk, and each rx_clkN as its link comes up, and hold
+   every reset for its minimum length with its clock running.
+3. Release hresetn on a rising hclk edge. The AHB registers then hold their
+   reset values (CTRL.enable = 0, SUBFRAMES = 0x7FF), and the hclk side of the
+   configuration crossing runs, which the core side's reload needs.
+4. Release core_rst_n, and wait for STATUS bit 0 before any coefficient
+   access.
+5. Release each rx_rst_nN once its rx_clkN runs.
+6. Write SUBFRAMES and the coefficient table, then set CTRL.enable. The
+   sequencer leaves resync with the first packet at subframe 0, packet 0 that
+   a lane holds, and frame_sync is high for 16 core cycles when resync starts
+   and when each frame's first position is released.
+
+In shift mode every reset is held inactive. The reset synchronizers are on no
+chain, so a load does not reset the logic behind them.
+
+Sensor lanes and the stream
+---------------------------
+
+The sensor side must keep to the sender rules of the interface specification
+(Lane stream). In summary:
+
+===================== =========================================================
+rule                  value
+===================== =========================================================
+lane clock            100 MHz +/-300 ppm, each lane on its own recovered clock
+input window          0.5 to 3.5 ns after the rx_clkN edge at the pin, sampled
+                      on the next rising edge
+words                 one 32-bit word and a control flag per rx_clkN edge, at
+                      most one data word per cycle
+packet                SOP, exactly 32 data words and EOP, at least 34 rx_clkN
+                      cycles
+padding               SKIP or IDLE anywhere, inside packets too, dropped before
+                      the elastic buffer
+skew                  within 12 words between any two lanes at every point of a
+                      frame, drift included
+reference             all eight lanes sent from one reference
+===================== =========================================================
+
+The sensor pads each lane with SKIP or IDLE so that the skew does not grow, so
+a lane whose recovered clock runs 300 ppm fast carries more padding. It may
+start a frame at any time, and it may wait for frame_sync or run freely. A lane
+that stops does not stall the others. The sequencer releases each position 150
+core cycles after the first lane holds it and zero-fills the lanes that do not.
+If no lane holds the expected position within 2,048 core cycles of the
+previous release, the frame is aborted, which lets the sensor leave a gap of
+up to about 1,700 core cycles between two packets of a frame (plan, Gap
+timeout).
+
+On the stream, tready never stops accumulation. m_axis_tready may be low for
+at least 128 core cycles in total per frame, in any pattern, and no result is
+lost (the pause budget of 16 held solve slots). When the budget is spent, the
+rest of the frame's results are dropped, m_axis_tvalid stays low until the
+next frame's first pixel, DROPPED_FRAMES counts the frame and
+IRQ_STATUS.results_dropped is set. The next frame starts with m_axis_tuser.
+m_axis_tvalid and m_axis_tdata hold while tready is low.
+
+Run skew-long-1 covers frames of 2,048 subframes at +/-300 ppm. It ran the RTL
+in three cases of four such frames each, lane 0 at +300 ppm and lane 7 at
+-300 ppm in one of them, and the receiver saw up to 11.99 words of skew. In
+every case all 16,777,216 words were accounted for, none lost, duplicated or
+misplaced, and no result differed from the reference. That run keeps tready
+high and has no reset, lane stop or packet error. The testbench's backpressure
+run covers tready stalls within and beyond the budget (design review, row C5),
+and its skew_ppm run covers 12 words of skew at +/-300 ppm over two-subframe
+frames (row C2). In top-signoff-1 the bench gave 12 words of lane skew and no
+word lost.
 
 Test
 ----
 
-Eight scan chains run from scan_in[N] to scan_out[N]. Chain N shifts through
-about an eighth of the top's own flops and then through the four chains of
-partition N in series. Every scan flop is an SDFHx1, whose only output is QN, so
-a chain inverts once per flop, and lockup latches stand where a chain passes
-from one clock tree to another. Shift at 100 MHz on scan_clk with test_mode and
-scan_en at 1, and the resets held inactive.
+Eight scan chains run from scan_in[N] to scan_out[N]. Chain N enters
+partition N at its scan_in[0], runs through the partition's four chains in
+series, as the RTL connects them, and then through about an eighth of the
+top's own flops to scan_out[N]. Every scan flop is an SDFHx1, whose only output
+is QN, so a chain inverts once per flop, and lockup latches stand where a chain
+passes from one clock tree to another, the first of them beside the
+partition's last chain output and clocked from the partition's branch. Shift at
+100 MHz on scan_clk with test_mode and scan_en at 1, and the resets held
+inactive.
+
+=================================== ======== ========== =========================
+port                                shift    functional note
+=================================== ======== ========== =========================
+test_mode                           1        0          static, selects scan_clk
+                                                        in the clock entry and
+                                                        the core_clk pin for each
+                                                        lane's rx domain
+scan_en                             1        0          also the clock gates'
+                                                        test enable
+scan_clk                            10 ns    unused
+core_rst_n, hresetn, rx_rst_nN      1        \-         held inactive
+core_clk, hclk, rx_clkN             unused   running
+=================================== ======== ========== =========================
+
+Only the shift mode is constrained, and capture with scan_en at 0 has no
+constraints of its own.
+
+================= ======= =========================================== ==============
+level             chains  scan flops                                  run
+================= ======= =========================================== ==============
+horcajo_dps       8       44,809 over both levels, about 5,600 a      top-signoff-1
+                          chain, every chain shifts on the routed
+                          netlists
+dps_lane          4       not in the run records                      \-
+================= ======= =========================================== ==============
+
+At 100 MHz a load of about 5,600 flops takes about 56 us. The lengths of the
+single chains are not in the run records. Note that shift-mode hold is open in
+top-signoff-1 (see Open items).
+
+Open items
+----------
+
+This list is that of run top-signoff-1 and will change with the next run. Paths
+through the SRAMs are estimates.
+
+============ ========================================== ================================= ==============
+check        item                                       figure (top-signoff-1)            limit
+============ ========================================== ================================= ==============
+flat-clocks  core_clk insertion and skew over both      803 ps, 377 ps                    595 ps, 100 ps
+             levels
+slack        shift-mode hold, hclk registers into core  -279 ps at SS on 348 endpoints    0
+             registers
+slack        shift-mode output hold, ahb_hrdata[1]      -3.9 ps at FF                     0
+slack        functional setup, the coefficient          -24.5 ps at SS on 2 endpoints     0
+             handshake's data into u_coef
+electrical   slew, worst in the coefficient access      140 pins over the limit at SS,    320 ps
+             path                                       worst 456 ps
+electrical   scan_clk port buffer                       none before the two clock muxes   one buffer
+clocks       clock slew at the lockup latches beside    84 ps at TT                       60 ps
+             the partition pins
+clocks       core reset synchronizer's port skew        90 ps after the mean at SS        50 ps
+crossings    hresetn into the AHB register file         376 unlisted                      none
+constrained  core_clk to hclk scan paths                2 read as unbounded               none
+equiv, rtl   partition scan inputs                      32 rewired by the chains          none
+gray-report  read pointer skew, lane of lane-route-2    259 ps at SS                      150 ps
+mutants      dps_lane's mutants (lane-route-3)          25 of 30 caught                   26
+============ ========================================== ================================= ==============
+
+Since that run the constraints time hresetn as an AHB input on hclk, the RTL
+connects the partition scan chains, and the flow puts a port buffer on
+scan_clk, gives the trunk its rule on M6 and M7, places the reset
+synchronizers with their loads, balances the AHB tap as shift mode sees it and
+adds an ECO stage for slew and hold on extracted wires. No run has measured
+these changes yet. The top has not been rebuilt on the lane of
+lane-route-3, whose read pointer skew is 39.1 ps. ``make views`` has not been
+run on the routed top, and ``make signoff`` has not been run end to end from a
+clean checkout.
