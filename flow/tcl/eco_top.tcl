@@ -32,7 +32,13 @@ proc report_state {label} {
 }
 report_state BEFORE
 
-# Cells and their nets before the edits, to find the nets to route again
+# Cells and nets before the edits, to find the nets to route again: those of
+# a cell that is new, moved, flipped or resized, and those whose pins changed.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
     set nets {}
@@ -40,7 +46,12 @@ foreach inst [$block getInsts] {
         if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
         lappend nets [[$iterm getNet] getName]
     }
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -103,10 +114,16 @@ detailed_placement
 check_placement -verbose
 set changed {}
 dict for {name state} $before {
-    lassign $state location master nets
+    lassign $state location orient master nets
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getLocation] eq $location && [[$inst getMaster] getName] eq $master} continue
+    if {$inst ne "NULL" && [$inst getLocation] eq $location && [$inst getOrient] eq $orient
+        && [[$inst getMaster] getName] eq $master} continue
     foreach net $nets { dict set changed $net 1 }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed $name 1 }
 }
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
