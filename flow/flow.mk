@@ -164,7 +164,7 @@ stream = cd $(1) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --t
     || { tail -30 logs/6_gds.log; exit 1; }
 
 # TOP CLOCK TREE AND ROUTING
-.PHONY: top-cts top-route top-eco top-final bump-sources
+.PHONY: top-cts top-route top-final bump-sources
 TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/horcajo_dps.shift.sdc
 top-cts: top-place lane-final
 	@$(STAGE) $(TOP)/4_cts_tree.odb "$(call openroad_stage,horcajo_dps,cts_top.tcl,4_cts,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=3_place.odb OUTPUT=4_cts_tree.odb SDC=$(TOP_SDC))" \
@@ -175,19 +175,15 @@ top-cts: top-place lane-final
 top-route: top-cts
 	@$(STAGE) $(TOP)/5_1_grt.odb "$(call openroad_stage,horcajo_dps,route_global.tcl,5_1_grt,$(TOP_ENV) INPUT=4_cts.odb OUTPUT=5_1_grt.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/4_cts.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/route_global.tcl
-	@$(STAGE) $(TOP)/5_route.odb "$(call openroad_stage,horcajo_dps,route_detail.tcl,5_route,INPUT=5_1_grt.odb OUTPUT=5_route.odb)" \
-	    $(TOP)/5_1_grt.odb $(TOP_SETTINGS) $(TCL)/route_detail.tcl
-
-# The tree's taps and bank chains rebalanced, slew and hold repaired on the
-# routed wires' extraction, and the changed nets routed again.
-top-eco: top-route
-	@$(STAGE) $(TOP)/5_3_eco.odb "$(call openroad_stage,horcajo_dps,eco_top.tcl,5_3_eco,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=5_route.odb OUTPUT=5_3_eco.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_route.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/clock_balance.tcl $(TCL)/eco_top.tcl
+	@$(STAGE) $(TOP)/5_2_balance.odb "$(call openroad_stage,horcajo_dps,balance_top.tcl,5_2_balance,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=5_1_grt.odb OUTPUT=5_2_balance.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_1_grt.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/clock_balance.tcl $(TCL)/balance_top.tcl
+	@$(STAGE) $(TOP)/5_route.odb "$(call openroad_stage,horcajo_dps,route_detail.tcl,5_route,INPUT=5_2_balance.odb OUTPUT=5_route.odb)" \
+	    $(TOP)/5_2_balance.odb $(TOP_SETTINGS) $(TCL)/route_detail.tcl
 
 TOP_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef
-top-final: top-eco
-	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_3_eco.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_3_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
+top-final: top-route
+	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_route.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
 	@$(STAGE) $(TOP)/6_final.gds "$(call stream,$(TOP),horcajo_dps,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds)" \
 	    $(TOP)/6_final.odb $(LANE)/6_final.gds
 

@@ -90,24 +90,26 @@ set quarters [list [expr {([lindex $eighths 0] + [lindex $eighths 1]) / 2}] [exp
 set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
 
 # TRUNK
-# From the mux south to the band, then west along the band to the centre,
-# with a repeater beside the mux, whose own drive is weak, and then evenly
-# spaced repeaters at most trunk_step apart.
+# From the mux west along the north edge, then south over the table to the
+# centre of the band, with a repeater beside the mux, whose own drive is weak,
+# and then evenly spaced repeaters at most trunk_step apart. Run along the
+# band, the trunk took the M6 tracks that the east half of the tree needed,
+# and lanes 4 to 7 were clocked 25 to 45 ps after lanes 0 to 3.
 set mux_iterm ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} { set mux_iterm $iterm }
 }
 lassign [location $mux_iterm] mux_x mux_y
-set drop [expr {$mux_y - $band_y}]
-set length [expr {$drop + $mux_x - $centre}]
+set run [expr {$mux_x - $centre}]
+set length [expr {$run + $mux_y - $band_y}]
 set segments [expr {int(ceil($length / ($trunk_step * $dbu)))}]
 set points [list [list $mux_x $mux_y]]
 for {set segment 1} {$segment < $segments} {incr segment} {
     set along [expr {$length * $segment / $segments}]
-    if {$along <= $drop} {
-        lappend points [list $mux_x [expr {$mux_y - $along}]]
+    if {$along <= $run} {
+        lappend points [list [expr {$mux_x - $along}] $mux_y]
     } else {
-        lappend points [list [expr {$mux_x - ($along - $drop)}] $band_y]
+        lappend points [list $centre [expr {$mux_y - ($along - $run)}]]
     }
 }
 foreach iterm [concat $partition_pins $sram_pins $local_sinks] { $iterm disconnect }
@@ -124,6 +126,9 @@ lappend trunk_nets $centre_net
 puts "TRUNK [llength $points] repeaters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$band_y / $dbu}]) um"
 
 # BALANCED TREE TO THE PARTITIONS
+# Each partition pin has a buffer of its own beside it. The router keeps a net
+# that reaches a clock pin to the signal layers, and the branch nets, which
+# reached two partitions, took 100 um of M2 at single width.
 for {set half 0} {$half < 2} {incr half} {
     set quarter_net [add_buffer $trunk_buffer clock_quarter_$half $centre_net [lindex $quarters $half] $band_y]
     lappend trunk_nets $quarter_net
@@ -132,7 +137,11 @@ for {set half 0} {$half < 2} {incr half} {
         set eighth_net [add_buffer $trunk_buffer clock_eighth_$eighth $quarter_net [lindex $eighths $eighth] $band_y]
         lappend trunk_nets $eighth_net
         foreach lane [list [expr {2 * $eighth}] [expr {2 * $eighth + 1}]] {
-            [[lindex $partitions $lane] findITerm core_clk] connect $eighth_net
+            set partition [lindex $partitions $lane]
+            lassign [location [$partition findITerm core_clk]] pin_x pin_y
+            set pin_net [add_buffer $trunk_buffer clock_pin_[$partition getName] $eighth_net $pin_x [expr {$band_y - 2 * 0.27 * $dbu}]]
+            lappend trunk_nets $pin_net
+            [$partition findITerm core_clk] connect $pin_net
         }
     }
 }
@@ -267,7 +276,7 @@ foreach iterm $bank_pins {
             set nearest_distance [expr {abs($pin_x - $x)}]
         }
     }
-    set branch [[$nearest findITerm core_clk] getNet]
+    set branch [[[$block findInst clock_pin_[$nearest getName]] findITerm A] getNet]
     set name [string map {/ _} [[$iterm getInst] getName]]
     set net [add_buffer $local_buffer clock_${name}_band $branch $x $band_y]
     $iterm connect $net
