@@ -121,6 +121,7 @@ foreach point $points {
     lappend trunk_nets $net
     incr index
 }
+set drop_net $net
 set centre_net [add_buffer $trunk_buffer clock_trunk_centre $net $centre $band_y]
 lappend trunk_nets $centre_net
 puts "TRUNK [llength $points] repeaters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$band_y / $dbu}]) um"
@@ -191,10 +192,12 @@ foreach iterm $scan_clk_loads {
 }
 
 # LOCAL TREE
-# Every other core clock sink hangs on a tap at the centre. The SRAM clock
-# pins are kept off it while the tree is built, because the tree builder
-# clocks macros on a tree of their own, well ahead of the registers.
-set local_net [add_buffer $local_buffer clock_local_tap $centre_net $centre [expr {$band_y + 2 * 0.27 * $dbu}]]
+# Every other core clock sink hangs on a tap at the centre, fed from the
+# trunk's drop ahead of the centre buffer. Fed from the centre, its delay
+# chain loaded the east half of the tree, whose lanes came 34 ps late. The
+# SRAM clock pins are kept off it while the tree is built, because the tree
+# builder clocks macros on a tree of their own, well ahead of the registers.
+set local_net [add_buffer $local_buffer clock_local_tap $drop_net $centre [expr {$band_y + 2 * 0.27 * $dbu}]]
 foreach iterm $local_sinks { $iterm connect $local_net }
 
 set tree_nets [list [$local_net getName]]
