@@ -21,6 +21,8 @@ verdict() {
 step lane_layout make BUILD="$BUILD" lane-final lane-abstract
 step top_layout make BUILD="$BUILD" top-final bump-sources
 step views make BUILD="$BUILD" views
+step views_manifest make BUILD="$BUILD" views-manifest RUN=make-signoff
+step views_load make BUILD="$BUILD" views-load
 
 # SIGN-OFF, PARTITION FIRST
 step lane_signoff verdict "$LOGS/lane_signoff.out" signoff run signoff/dps_lane.toml --record -j 4
@@ -31,13 +33,14 @@ step scan_shift_lane make BUILD="$BUILD" scan-shift-lane
 step scan_shift_top make BUILD="$BUILD" scan-shift-top
 step four_state_lane make BUILD="$BUILD" four-state-lane
 step four_state_top make BUILD="$BUILD" four-state-top
-step gray_report make BUILD="$BUILD" gray-report
+step gray_report make BUILD="$BUILD" gray-doc RUN=make-signoff
 step flat_timing make BUILD="$BUILD" flat-timing
 step flat_clocks make BUILD="$BUILD" flat-clocks
 step slvt_share make BUILD="$BUILD" slvt-share
+step skew_long make BUILD="$BUILD" skew-long
 
 # OWN CHECKS ON BAD INPUTS
-for check in scan-shift four-state gray-report flat-timing flat-clocks slvt-share; do
+for check in scan-shift four-state gray-report gray-doc flat-timing flat-clocks slvt-share views skew; do
     step "${check}_bad" make BUILD="$BUILD" "$check-bad"
 done
 
