@@ -29,6 +29,10 @@ proc report_state {label} {
 }
 report_state BEFORE
 
+# The detailed placer is set up first: insert_buffer -location legalizes
+# through it, and stops with a floating-point exception without it.
+detailed_placement
+
 # CLOCK BALANCE
 # The tree was balanced on placement estimates. Here the local and AHB taps
 # are moved to the partitions' registers on routed wires, their delay buffers
@@ -52,8 +56,7 @@ set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list insertion_from h
 puts [format "BALANCE from the muxes: core registers %.1f ps, AHB registers %.1f ps, AHB tap %+d delay buffers" \
     $target [insertion_from hclk $ahb_mux] $count]
 
-# The table and the banks keep the chains of the tree stage. Rebalancing the
-# table here stopped the session with a floating-point exception.
+# The table and the banks keep the chains of the tree stage.
 
 # SLEW AND HOLD
 # The test mode input is freed while wires are repaired, as in the flow.
