@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+# hresetn is released on an hclk edge (interface specification, Resets) and
+# the register file resets on it, so it takes the AHB inputs' budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
