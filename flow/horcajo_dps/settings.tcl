@@ -60,6 +60,7 @@ set max_routing_layer M7
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}  ;# SLVT, so the local tree keeps within the insertion limit
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
+set cts_cluster_diameter 25          ;# um, leaf cluster span
 set route_slew_margin 15             ;# percent, slew repair ahead of detailed routing; extraction left 456 ps against 320
 set hold_margin 5                    ;# ps, covers the flat timing's extra hold pessimism
 set shift_hold_margin 20             ;# ps, hold repair in shift mode, on scan and input paths with wide setup slack

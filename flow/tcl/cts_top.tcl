@@ -245,8 +245,11 @@ foreach iterm $ahb_sinks { $iterm connect $ahb_net }
 lappend tree_nets [$ahb_net getName]
 puts [format "TRUNK AHB tap at (%.1f, %.1f) um for %d sinks, %d distant ones moved beside it" \
     [expr {$ahb_x / $dbu}] [expr {$ahb_y / $dbu}] [llength $ahb_sinks] $moved]
+# Leaf clusters are kept small: at the stock 50 um, one leaf buffer reached
+# registers 30 um apart on low metal and their clock slew was 74 ps.
 clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels \
+    -sink_clustering_max_diameter $cts_cluster_diameter
 
 # A net that the tree builder clones is left without a tree: stop here.
 foreach net [$block getNets] {

@@ -140,6 +140,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         if {$part_out eq ""} { error "SCAN scan_out\[$chain\] is not driven by a partition's chain output" }
         $out_term disconnect
+        # The partition's net keeps no port's name: a netlist writer would
+        # take a net named scan_out[k] for the port's bit, and the port's
+        # new driver would then fight the partition's chain output.
+        if {[$previous_net getName] eq [$out_term getName]} {
+            $previous_net rename "scan_partition_out_$chain"
+        }
         foreach buffer $buffers {
             set net [[$buffer findITerm Y] getNet]
             odb::dbInst_destroy $buffer
@@ -181,6 +187,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
         foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
         odb::dbNet_destroy $tie_net
+    }
+}
+# A net named as a port carries that port, or written netlists give the
+# port a second driver.
+foreach bterm [$block getBTerms] {
+    set named [$block findNet [$bterm getName]]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+        error "SCAN net [$named getName] is named as a port that it does not carry"
     }
 }
 puts "SCAN chains $chain_lengths, $lockups lockup latches"
