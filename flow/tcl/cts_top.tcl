@@ -297,10 +297,11 @@ foreach iterm $table_pins {
 }
 
 # NON-DEFAULT RULE
-# Double spacing on the trunk and its tree, and double width on M6 and M7,
-# where the trunk runs. At double width on M5 the detailed router left 39
-# shapes that break the layer's rectangles-only rule (DRT, Rect Only).
-create_ndr -name trunk_rule -spacing *2 -width {M6 *2 M7 *2}
+# Double spacing on the trunk and its tree, at the layers' own width. The
+# width tables of M6 and M7 allow 32 nm and then 160 nm, and the deck flags
+# the double width (64 nm) at line ends (M6.W.3). At double width on M5 the
+# detailed router left 39 shapes that break the rectangles-only rule.
+create_ndr -name trunk_rule -spacing *2
 foreach net $trunk_nets { assign_ndr -ndr trunk_rule -net [$net getName] }
 
 # Long clock wires are buffered ahead of the balance, since the AHB root runs
