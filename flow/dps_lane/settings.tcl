@@ -51,11 +51,11 @@ set max_wire_length 150              ;# um, for repair_design
 set max_routing_layer M6
 
 # CLOCK TREE
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}  ;# SLVT, for the flat insertion limit across both levels
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5                ;# 19 ohm/um, against 51 in the platform's estimate
 set hold_margin 10                   ;# ps, covers the flat timing's extra hold (4 to 6 ps worse than the lane alone)
-set shift_hold_margin 20             ;# ps, hold repair in shift mode, on scan and input paths with wide setup slack
+set shift_hold_margin 10             ;# ps, as in functional mode; at 20 every scan link within a leaf (16 ps of slack at FF) took a buffer
 
 # ROUTING
 set min_clock_layer M4

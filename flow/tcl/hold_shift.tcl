@@ -9,6 +9,10 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The scan enable is freed, since the clock gates' model held at 1 passes
+# only the falling edge to the gated rows and hides their scan links.
+unset_case_analysis [get_ports scan_en]
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer

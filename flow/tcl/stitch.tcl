@@ -51,6 +51,36 @@ proc band_order {insts band} {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }
     return $ordered
 }
+
+# Within a tree, the flops of each clock net (a gated row, or the free
+# registers) stay together, groups in serpentine order of their centres. A
+# link between two gated rows, or a gated row and a free leaf, crosses about
+# 25 ps of skew after the tree and took a hold buffer.
+proc net_order {insts band} {
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        set row [expr {$sum_y / $count / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$sum_x / $count : $sum_x / $count}] $net]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[band_order [dict get $groups [lindex $item 2]] $band]
+    }
+    return $ordered
+}
+
 set sized {}
 foreach tree [dict keys $flops_by_tree] {
     lappend sized [list [llength [dict get $flops_by_tree $tree]] $tree]
@@ -61,7 +91,7 @@ set ordered {}
 set tree_of_flop {}
 foreach tree $trees {
     set ordered_tree {}
-    foreach inst [band_order [dict get $flops_by_tree $tree] [expr {round($scan_band * $dbu)}]] {
+    foreach inst [net_order [dict get $flops_by_tree $tree] [expr {round($scan_band * $dbu)}]] {
         lappend ordered_tree $inst
         dict set tree_of_flop [$inst getName] $tree
     }
