@@ -26,11 +26,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SHIFT HOLD
+# Global routing runs again in full once the new cells are placed, since an
+# incremental round kept the other nets' routes and ended congested.
 set before [placement_state $block]
-global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block $before shift
-global_route -end_incremental -congestion_report_file reports/congestion_eco_shift.rpt
+global_route -congestion_iterations 50 -congestion_report_file reports/congestion_eco_shift.rpt -verbose
 estimate_parasitics -global_routing
 puts "ECO SHIFT AFTER"
 report_worst_slack -max
