@@ -89,6 +89,6 @@ reason = "the coefficient read word, held in core_clk until the AHB side takes i
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.read_result", "u_coef_cdc.held_data"]
-to = ["scan_lockup_4", "scan_lockup_5"]
-reason = "scan chains pass from hclk registers to the lockup latches ahead of core_clk registers; a latch's output reaches only the next scan input, which is selected only in shift mode, where scan_clk clocks both sides"
+from = ["u_ahb_regs.frame_count", "u_coef_cdc.held_data"]
+to = ["scan_out"]
+reason = "two scan chains end on hclk registers, whose outputs also drive scan_out; the port carries the chain only in shift mode, where scan_clk clocks both sides, and has no function in functional mode (interface specification, Ports)"
