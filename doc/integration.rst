@@ -76,7 +76,8 @@ the routed top is 625.1 x 208.7 um, which its die area and its bump pitch of
 69.57 um both show. The limit is the locked sign-off goal of the top.
 
 Signals route on M2 to M7 and clock nets on M5 to M7. The trunk has a rule of
-double width on M6 and M7 and double spacing on every layer. The partitions'
+double spacing on every layer at the layers' minimum width, since the width
+tables of M6 and M7 allow no width between 32 and 160 nm. The partitions'
 abstracts block M1 to M6, so M7 is the only signal layer over a partition.
 The SRAM obstructions stop at M4, and the coefficient bus and the result buses
 cross the bank row on M5 to M7.

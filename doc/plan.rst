@@ -210,6 +210,7 @@ flow uses:
 
 The flow rounds this to a core of 68.688 x 99.36 um inside a partition of
 69.12 x 100.44 um (58.1% utilization), and to a die of 625.1 x 208.4 um (3.0:1).
+The routed partition is 100.71 um high, so the routed die is 625.1 x 208.7 um.
 The flow places every instance by these formulas, as the table below gives.
 
 Placement
@@ -371,8 +372,9 @@ Budgets at SS with the 5% derate:
 - Trunk to the partition pin at most 300 ps. LVT repeaters cost about 0.38
   ps/um at SS, so 680 x 0.38 x 1.05 = 271 ps, plus about 25 ps for the port
   buffer and the clock mux. RVT at 0.46 ps/um gives 328 ps for the wire alone,
-  so the trunk uses LVT (SLVT where needed) BUFx12f or BUFx16f on M6 and M7,
-  with double width and double spacing.
+  so the trunk uses SLVT BUFx16f on M6 and M7 with double spacing. The
+  layers' width tables allow 32 nm and then 160 nm, so the trunk keeps the
+  minimum width.
 - Partition tree at most 200 ps, so insertion is at most 500 ps, under the
   specification's 595 ps.
 - Skew of 60 ps nominal (trunk 25, partition 25, top local 10). The unshared
@@ -383,6 +385,30 @@ Budgets at SS with the 5% derate:
 
 Our own flat clock script checks these figures over top and partition
 registers, because the sign-off command counts only the top's own registers.
+
+Measured on routed wires (top-route-6 on lane-route-4, SS with the derate):
+
+================================== ============ ======================
+share                              budget       measured
+================================== ============ ======================
+port to partition clock pin        300 ps       358 to 411 ps nominal
+                                                (top-route-4)
+partition pin to its registers     200 ps       188.3 ps mean
+                                                (lane-route-4)
+partition registers, late          500 ps       574.1 to 586.4 ps
+SRAM clock pins, late              500 ps       576.6 ps
+top registers, early to late       \-           331.8 to 672.2 ps
+skew across both levels            95 ps        320.8 ps
+================================== ============ ======================
+
+The trunk is over its share by 60 to 110 ps. Its horizontal runs do not stay
+in the band: global routing lifts them into the bank row, 17 to 60 um up, and
+the east half's climb is longer (132 um of M5 on one quarter net, against
+60 um in the west), so lanes 4 to 7 arrived 35 to 50 ps after lanes 0 to 3
+in top-route-4. The partitions' registers still land within 595 ps because
+the lane's tree is 12 ps under its share. The skew miss comes from the top's
+own sinks, the scan lockups on the branch nets and one long net of the local
+tap, not from the partitions.
 
 rx_clkN
 ~~~~~~~
@@ -444,13 +470,13 @@ R = 0.80 P.
   top's share for M7 and the vias down to the partition pins.
 - P = 94.5 um: dV = 17.2 mV (2.7%), over the top's whole share.
 
-The die height of 208.4 um divided into three rows gives P = 69.5 um. Nine
+The die height of 208.7 um divided into three rows gives P = 69.57 um. Nine
 columns fit with their pads inside the die, so the bumps sit at
 
 ::
 
-   x = 34.7 + 69.5 i   (i = 0 .. 8)
-   y = 34.7 + 69.5 j   (j = 0 .. 2)
+   x = 34.3 + 69.57 i   (i = 0 .. 8)
+   y = 34.8 + 69.57 j   (j = 0 .. 2)
 
 with VDD where i + j is even (14 bumps) and VSS where it is odd (13 bumps).
 Each bump has a 16 um pad, and the flow gives sign-off every M9 strap of the
@@ -500,8 +526,10 @@ Scan
   them to SDFHx1 and stitches the chains by placement. SDFHx1 has only a QN
   output, so the chains invert and the shift simulation must expect it.
 - dps_lane has four chains (scan_in[3:0] to scan_out[3:0]). The top has eight
-  scan ports, and top chain k runs through an eighth of the top's own
-  registers, a lockup latch and then the four chains of lane k in series. The
+  scan ports, and top chain k enters lane k at scan_in[0], runs through the
+  lane's four chains in series (the top's RTL connects scan_out[j] to
+  scan_in[j + 1]), and then through a lockup latch beside the lane's last
+  chain output and an eighth of the top's own registers to scan_out[k]. The
   scan shift simulation on the placed levels traced 5,329 scan flops in each
   lane and chains of 5,601 or 5,602 at the top, about 56 us per load at 100
   MHz.

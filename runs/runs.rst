@@ -4,7 +4,8 @@ Runs
 Every figure is at SS (0.63 V, 100 C) with the 5% derate, the specification's
 uncertainties and the scan flops in, and hold is at the worst corner. Clocks are
 ideal before the clock tree, and every figure is an estimate until routing.
-In lane-signoff-1, lane-route-2 and top-signoff-1 the figures are sign-off's,
+In lane-signoff-1, lane-route-2, top-signoff-1 and every later run the
+figures are sign-off's,
 and a hold figure marked sh. is shift mode. top-route-1 gives the tree stage's timing and the
 overflow of its two global routes. Top figures also rest on
 the lane's timing view written from its placed database and on the
@@ -25,6 +26,10 @@ lane-route-2   dps_lane       sign-off (FAIL)  +3.6      0        -0.12 sh. 0   
 top-route-3    horcajo_dps    detailed route   -11.4     \-       -5.0      0          39    stopped, M5 rect only
 top-signoff-1  horcajo_dps    sign-off (FAIL)  -24.5     -43.7    -279 sh.  0          0 s.  71,464 um2 with macros
 lane-route-3   dps_lane       sign-off (FAIL)  +4.6      0        +0.7 sh.  0          0     4,786 um2 cells, 70%
+top-route-4    horcajo_dps    sign-off (FAIL)  -15.6     -19.5    -1.2 sh.  0          8 s.  \-
+lane-route-4   dps_lane       sign-off (OPEN)  +31.3     0        +7.2      0          0     4,299 um2 cells, 63%
+top-route-5    horcajo_dps    sign-off (FAIL)  +8.6      0        +3.6      0          \-    71,271 um2 with macros
+top-route-6    horcajo_dps    sign-off (FAIL)  +1.6      0        -2.1      0          0 s.  71,320 um2 with macros
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -42,3 +47,10 @@ Records:
 - top-route-3.rst: the AHB tree built, and the top's first detailed route
 - top-signoff-1.rst: the top routed to GDS, its first full sign-off and the own checks
 - lane-route-3.rst: the lane without shift hold checks into the synchronizers' first stages
+- lane-hold-1.rst: why the lane took 5,710 hold buffers (a study, nothing built)
+- mutants-2.rst: the lane's surviving mutants against the interface rules
+- skew-long-1.rst: the skew bench over 2,048 subframes
+- top-route-4.rst: the top's trunk, shift hold and electrical misses at their causes; its netlist gave two drivers to the scan outputs
+- lane-route-4.rst: the lane with the hold-buffer causes removed, open on mutants alone
+- top-route-5.rst: the ECO stages tried on the lane of lane-route-3
+- top-route-6.rst: the top on lane-route-4 with the ECO stages, the closing build of this pass

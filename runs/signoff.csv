@@ -2,19 +2,19 @@ name,figure,value
 dps_lane,bench_lane_skew_words,12
 dps_lane,bench_lane_words_lost,0
 dps_lane,bench_solve_cycles,2047
-dps_lane,cell_area_um2,4785.56
+dps_lane,cell_area_um2,4299.31
 dps_lane,core_area_um2,6843.39
 dps_lane,die_area_um2,6961.08
 dps_lane,excepted_endpoints,113
 dps_lane,exceptions,13
-dps_lane,hold_slack_ns,0.000714
+dps_lane,hold_slack_ns,0.007192
 dps_lane,max_delays_ns,0.8
 dps_lane,period_ns,1
-dps_lane,power_mw,7.20249
-dps_lane,setup_slack_ns,0.004632
+dps_lane,power_mw,7.571
+dps_lane,setup_slack_ns,0.031265
 dps_lane,synth_cells,25225
 dps_lane,timed_endpoints,21904
-dps_lane,wire_length_um,142332
+dps_lane,wire_length_um,137679
 horcajo_dps,bench_lane_skew_words,12
 horcajo_dps,bench_lane_words_lost,0
 horcajo_dps,bench_solve_cycles,2047
