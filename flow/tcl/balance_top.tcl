@@ -34,14 +34,21 @@ report_state BEFORE
 detailed_placement
 
 # CLOCK BALANCE
-# The tree was balanced on placement estimates. Here the local and AHB taps
-# are moved to the partitions' registers on routed wires, their delay buffers
-# going or coming in either direction.
+# The tree was balanced on placement estimates. Here the far, local and AHB
+# taps are moved to the partitions' registers on routed wires, their delay
+# buffers going or coming in either direction.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
 }
 set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
+foreach inst [$block getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^clock_far_tap_[0-9]+$} $tap]} continue
+    set count [balance_chain $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance $delay_buffer]
+    puts [format "BALANCE %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d delay buffers" \
+        $tap [tree_mean_arrival $tap] $target $count]
+}
 set count [balance_chain clock_local_tap/A clock_local_delay_ {mean_clock_arrival core_clk slow} $target $balance_tolerance $delay_buffer]
 puts [format "BALANCE partition registers %.1f ps, top registers %.1f ps, local tap %+d delay buffers" \
     $target [mean_clock_arrival core_clk slow] $count]

@@ -27,6 +27,35 @@ proc partition_registers {partitions insertion} {
     return [expr {$sum / [llength $partitions] + $insertion}]
 }
 
+# Mean arrival at the sinks of a tap's tree: the clock pins below its output
+# through buffers and inverters, clock gates included as sinks.
+proc tree_sinks {tap} {
+    set block [ord::get_db_block]
+    set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
+    set sinks {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks [iterm_name $iterm]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc tree_mean_arrival {tap} {
+    set sinks [tree_sinks $tap]
+    if {![llength $sinks]} { error "$tap reaches no clock sink" }
+    set sum 0.0
+    foreach name $sinks { set sum [expr {$sum + [pin_arrival $name]}] }
+    return [expr {$sum / [llength $sinks]}]
+}
+
 # Adds delay buffers ahead of load_pin until the arrival that the script
 # measure gives reaches target within the tolerance, or removes the chain's
 # own buffers (named prefix*) when it is late. Returns the change in buffers.

@@ -137,6 +137,7 @@ for {set half 0} {$half < 2} {incr half} {
         set eighth [expr {2 * $half + $pair}]
         set eighth_net [add_buffer $trunk_buffer clock_eighth_$eighth $quarter_net [lindex $eighths $eighth] $band_y]
         lappend trunk_nets $eighth_net
+        dict set eighth_nets $eighth $eighth_net
         foreach lane [list [expr {2 * $eighth}] [expr {2 * $eighth + 1}]] {
             set partition [lindex $partitions $lane]
             lassign [location [$partition findITerm core_clk]] pin_x pin_y
@@ -145,34 +146,6 @@ for {set half 0} {$half < 2} {incr half} {
             [$partition findITerm core_clk] connect $pin_net
         }
     }
-}
-
-# LOCKUP LATCHES AT THE PARTITIONS
-# Each chain leaves its partition through a lockup latch beside the pin, which
-# opens on the falling edge. It is clocked from the partition's branch, so
-# that it closes with the partition's registers and not with the top's.
-proc partition_driver {net} {
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $::partition_master} { return $iterm }
-            if {[string match BUF* [[$inst getMaster] getName]]} { set next $inst }
-        }
-        if {$next eq ""} { return "" }
-        set net [[$next findITerm A] getNet]
-    }
-}
-foreach inst [$block getInsts] {
-    if {![string match scan_lockup_* [$inst getName]]} continue
-    set iterm [partition_driver [[$inst findITerm D] getNet]]
-    if {$iterm eq ""} continue
-    set clock_pin [$inst findITerm CLK]
-    set local_sinks [lsearch -all -inline -not -exact $local_sinks $clock_pin]
-    $clock_pin disconnect
-    $clock_pin connect [[[$iterm getInst] findITerm $partition_clock_pin] getNet]
-    puts "TRUNK [$inst getName] on the branch of [[$iterm getInst] getName]"
 }
 
 # SCAN CLOCK PORT BUFFER
@@ -198,9 +171,41 @@ foreach iterm $scan_clk_loads {
 # SRAM clock pins are kept off it while the tree is built, because the tree
 # builder clocks macros on a tree of their own, well ahead of the registers.
 set local_net [add_buffer $local_buffer clock_local_tap $drop_net $centre [expr {$band_y + 2 * 0.27 * $dbu}]]
-foreach iterm $local_sinks { $iterm connect $local_net }
 
-set tree_nets [list [$local_net getName]]
+# FAR TAPS
+# Sinks more than far_radius east or west of the centre, which sit beside
+# the outer partitions (the lockup latches at their chain outputs, and
+# interface registers of the merge and the coefficient path), hang on a tap
+# of the nearest eighth of the trunk instead, with a delay chain to the
+# partitions' registers as the banks have. From the centre, the local tree
+# reached them over level-two nets of 210 um, up to 672 ps at SS
+# (top-route-6, flat). Clock gates stay on the centre tap with their rows.
+set far_radius 100.0
+set far_taps {}
+set centre_sinks {}
+foreach iterm $local_sinks {
+    lassign [location $iterm] x y
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || abs($x - $centre) <= $far_radius * $dbu} {
+        lappend centre_sinks $iterm
+        continue
+    }
+    set nearest 0
+    for {set eighth 1} {$eighth < 4} {incr eighth} {
+        if {abs([lindex $eighths $eighth] - $x) < abs([lindex $eighths $nearest] - $x)} { set nearest $eighth }
+    }
+    dict lappend far_taps $nearest $iterm
+}
+foreach iterm $centre_sinks { $iterm connect $local_net }
+set far_nets {}
+foreach eighth [lsort -integer [dict keys $far_taps]] {
+    set far_net [add_buffer $local_buffer clock_far_tap_$eighth [dict get $eighth_nets $eighth] \
+        [lindex $eighths $eighth] [expr {$band_y + 2 * 0.27 * $dbu}]]
+    foreach iterm [dict get $far_taps $eighth] { $iterm connect $far_net }
+    lappend far_nets [$far_net getName]
+    puts "TRUNK far tap $eighth at [expr {[lindex $eighths $eighth] / $dbu}] um: [llength [dict get $far_taps $eighth]] sinks"
+}
+
+set tree_nets [concat [list [$local_net getName]] $far_nets]
 foreach iterm $local_sinks {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -328,6 +333,17 @@ proc placed_mean {clock} {
     return [mean_clock_arrival $clock slow]
 }
 set target [partition_registers $partitions $partition_insertion_ps]
+proc placed_tree_mean {tap} {
+    detailed_placement
+    estimate_parasitics -placement
+    return [tree_mean_arrival $tap]
+}
+foreach net $far_nets {
+    set tap [[[net_driver [$block findNet $net]] getInst] getName]
+    set count [balance_chain $tap/A ${tap}_delay_ [list placed_tree_mean $tap] $target $balance_tolerance $delay_buffer]
+    puts [format "TRUNK %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %d delay buffers" \
+        $tap [tree_mean_arrival $tap] $target $count]
+}
 set count [balance_chain clock_local_tap/A clock_local_delay_ {placed_mean core_clk} $target $balance_tolerance $delay_buffer]
 puts [format "TRUNK partition registers %.1f ps, top registers %.1f ps, %d delay buffers on the local tap" \
     $target [mean_clock_arrival core_clk slow] $count]

@@ -99,16 +99,43 @@ foreach tree $trees {
     puts "SCAN tree {$tree}: [llength $ordered_tree] flops"
 }
 
-# The smaller trees go into the middle of the middle chain, between two
-# stretches of the largest tree. The scan ports then meet only flops of the
-# largest tree, which in the lane is the core_clk tree that times them.
+# The smaller trees go into the middle of the middle chains, each stretch
+# between two stretches of the largest tree. The scan ports then meet only
+# flops of the largest tree, which in the lane and at the top is the core_clk
+# tree that times them. They take the fewest chains that leave at least
+# scan_end_flops of the largest tree at each end of each chain: one in the
+# lane, three at the top, whose 699 AHB registers outnumber a chain.
+set scan_end_flops 16
 set main [dict get $flops_by_tree [lindex $trees 0]]
 set others {}
 foreach tree [lrange $trees 1 end] { lappend others {*}[dict get $flops_by_tree $tree] }
 set total [expr {[llength $main] + [llength $others]}]
 set chain_length [expr {$total / $scan_chain_count}]
-set split [expr {max(0, ($scan_chain_count / 2) * $chain_length + ($chain_length - [llength $others]) / 2)}]
-set ordered [concat [lrange $main 0 [expr {$split - 1}]] $others [lrange $main $split end]]
+set room [expr {$chain_length - 2 * $scan_end_flops}]
+set hosts [expr {[llength $others] ? ([llength $others] + $room - 1) / $room : 0}]
+if {$hosts > $scan_chain_count} { error "SCAN [llength $others] flops of the smaller trees do not fit into $scan_chain_count chains" }
+set first_host [expr {$scan_chain_count / 2 - $hosts / 2}]
+set ordered {}
+set taken_main 0
+set taken_others 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set size [expr {($chain + 1) * $total / $scan_chain_count - $chain * $total / $scan_chain_count}]
+    set host [expr {$chain - $first_host}]
+    set count 0
+    if {$host >= 0 && $host < $hosts} {
+        set count [expr {($host + 1) * [llength $others] / $hosts - $host * [llength $others] / $hosts}]
+    }
+    set before [expr {($size - $count) / 2}]
+    set after [expr {$size - $count - $before}]
+    lappend ordered {*}[lrange $main $taken_main [expr {$taken_main + $before - 1}]]
+    lappend ordered {*}[lrange $others $taken_others [expr {$taken_others + $count - 1}]]
+    lappend ordered {*}[lrange $main [expr {$taken_main + $before}] [expr {$taken_main + $before + $after - 1}]]
+    incr taken_main [expr {$before + $after}]
+    incr taken_others $count
+}
+if {$taken_main != [llength $main] || $taken_others != [llength $others]} {
+    error "SCAN chain split took $taken_main of [llength $main] and $taken_others of [llength $others] flops"
+}
 
 # CHAINS
 proc chain_net {block name} {
@@ -146,9 +173,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$partition_master ne ""} {
         # At the top, the RTL runs each top chain through the four chains of
         # one partition to scan_out. The top's own flops go after the
-        # partition, behind a lockup latch beside its last chain output,
-        # because the partition's tree ends later than the top's local one.
-        # Buffers that placement put on the port's wire go with it.
+        # partition, behind a lockup latch beside its last chain output. The
+        # latch is clocked with the top's registers (the tree step hangs it
+        # on the local tree), so that no top sink is clocked at the
+        # partition's pin, ahead of every register; open while the clock is
+        # low, it holds the partition's last bit across the skew between the
+        # two trees. Buffers that placement put on the port's wire go with it.
         set previous_net [$out_term getNet]
         set part_out ""
         set buffers {}
