@@ -197,11 +197,13 @@ foreach iterm $local_sinks {
 }
 foreach iterm $centre_sinks { $iterm connect $local_net }
 set far_nets {}
+set far_taps_names {}
 foreach eighth [lsort -integer [dict keys $far_taps]] {
     set far_net [add_buffer $local_buffer clock_far_tap_$eighth [dict get $eighth_nets $eighth] \
         [lindex $eighths $eighth] [expr {$band_y + 2 * 0.27 * $dbu}]]
     foreach iterm [dict get $far_taps $eighth] { $iterm connect $far_net }
     lappend far_nets [$far_net getName]
+    lappend far_taps_names clock_far_tap_$eighth
     puts "TRUNK far tap $eighth at [expr {[lindex $eighths $eighth] / $dbu}] um: [llength [dict get $far_taps $eighth]] sinks"
 }
 
@@ -338,8 +340,7 @@ proc placed_tree_mean {tap} {
     estimate_parasitics -placement
     return [tree_mean_arrival $tap]
 }
-foreach net $far_nets {
-    set tap [[[net_driver [$block findNet $net]] getInst] getName]
+foreach tap $far_taps_names {
     set count [balance_chain $tap/A ${tap}_delay_ [list placed_tree_mean $tap] $target $balance_tolerance $delay_buffer]
     puts [format "TRUNK %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %d delay buffers" \
         $tap [tree_mean_arrival $tap] $target $count]

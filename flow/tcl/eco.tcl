@@ -40,33 +40,8 @@ set before [placement_state $block]
 legalize_changed $block $before setup
 
 # CLOCK SLEW
-# A leaf buffer whose registers spread wider than the tree builder's cluster
-# limit reaches the far ones with slow edges. Those registers get a buffer of
-# their own beside them; buffers and macros inside the tree are left alone.
 set clock_slew_limit 60               ;# ps at SS, where sign-off allows 60 at TT
-set clock_slew_fixes 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} continue
-    set far {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || [$master isBlock] || [string match BUF* [$master getName]]} continue
-        set pin [get_pins [iterm_name $iterm]]
-        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-        lappend far $pin
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    if {![llength $far]} continue
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
-    insert_buffer -buffer_cell $local_buffer -load_pins $far -buffer_name clock_slew_[incr clock_slew_fixes] \
-        -net_name clock_slew_${clock_slew_fixes}_net -location $location
-    puts "ECO [llength $far] clock pins of [$net getName] over $clock_slew_limit ps take clock_slew_$clock_slew_fixes"
-}
+fix_clock_slew $block $clock_slew_limit $local_buffer clock_slew_
 
 # REPAIRS
 # The test mode input is freed while wires are repaired, as in the flow, and

@@ -1,0 +1,98 @@
+# The last round on the routed database. The ECO's full route moves wires,
+# and its misses are found only on them: in top-route-6, hold -2.1 ps at FF
+# on two endpoints and two pins over the slew limit. Here they are repaired
+# on extracted wires, and only the nets whose pins changed or moved are
+# routed again, over the other nets' wires.
+source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
+source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
+source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
+read_db $::env(INPUT)
+set_thread_count $::env(NUM_CORES)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $::env(DONT_USE)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+file mkdir reports
+set block [ord::get_db_block]
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef eco_final.spef
+foreach scene {slow fast} { read_spef -corner $scene eco_final.spef }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+    puts "ECO FINAL $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
+report_state BEFORE
+
+# The pins of every net, to find the nets that the repairs change.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    }
+    return $pins
+}
+
+remove_fillers
+set before [placement_state $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+legalize_changed $block $before setup
+
+# REPAIRS
+# As in the first round: clock slew beside the registers, wire repair with
+# the test mode free, setup, and hold with the scan enable free.
+set clock_slew_limit 60               ;# ps at SS, where sign-off allows 60 at TT
+set eco_slew_margin 5                 ;# percent
+fix_clock_slew $block $clock_slew_limit $local_buffer clock_slew_final_
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+report_state AFTER
+legalize_changed $block $before final
+
+# ROUTING
+# Nets whose pins changed, or whose cells were added, moved or resized, lose
+# their wires and are routed again.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+dict for {name pins} [net_pins $block] {
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $moved [lindex $pin 0]]} { set touched 1 }
+    }
+    if {!$touched} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+puts "ECO FINAL [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file reports/congestion_eco_final.rpt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+detailed_route -output_drc reports/eco_final_drc.rpt -or_seed 1 -verbose 1
+check_antennas -report_file reports/eco_final_antennas.rpt
+
+write_db $::env(OUTPUT)
