@@ -39,7 +39,9 @@ proc tree_sinks {tap} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
+                # The tree builder's dummy loads drive nothing.
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
             } else {
                 lappend sinks [iterm_name $iterm]
             }
