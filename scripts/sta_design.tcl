@@ -85,6 +85,19 @@ if {$design eq "horcajo_dps" && $mode eq "func"} {
     set_false_path -hold -from [get_ports rx_rst_n*]
 }
 
+# In shift mode the lane's own constraints leave out the hold checks into the
+# first stages of its synchronizers: what a first stage takes in shift mode
+# reaches no chain and no output (the lane's shift-mode SDC gives the
+# reason). Flat, the same exception is restored for every lane instance.
+if {$design eq "horcajo_dps" && $mode eq "shift"} {
+    foreach instance $lane_instances {
+        set pattern [get_full_name $instance]/u_elastic/*sync*/stage1*/D
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} { error "no synchronizer first stage matches $pattern" }
+        set_false_path -hold -to $pins
+    }
+}
+
 # ANNOTATION
 # Drivers that have loads but no parasitics, as a list of pin names. Cells
 # with an open output (clock tree dummy loads) have nothing to annotate.

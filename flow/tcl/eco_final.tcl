@@ -60,6 +60,19 @@ unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
+
+# The lane's timing view reads hold at the banks' write data about 12 ps
+# better than flat timing (top-route-6 at FF: +7.5 ps in this repair, -4.9 ps
+# in flat-timing at u_bank5/u_sram/wd_in[73], in both modes). The bank clock
+# pins, which capture from the partitions, take that much more hold
+# uncertainty in this repair alone; the sign-off constraints are unchanged.
+set bank_hold_extra 15                ;# ps, over the SDC's 10 ps
+set bank_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_macro} { lappend bank_clocks [$inst getName]/clk }
+}
+if {![llength $bank_clocks]} { error "ECO FINAL no $bank_macro instance" }
+set_clock_uncertainty -hold [expr {10 + $bank_hold_extra}] [get_pins $bank_clocks]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
