@@ -1,8 +1,11 @@
 # The last round on the routed database. The ECO's full route moves wires,
 # and its misses are found only on them: in top-route-6, hold -2.1 ps at FF
 # on two endpoints and two pins over the slew limit. Here they are repaired
-# on extracted wires, and only the nets whose pins changed or moved are
-# routed again, over the other nets' wires.
+# on extracted wires. Global routing is incremental, so that only the nets
+# whose pins changed or moved get new guides; detailed routing then starts
+# again from every guide, since over the old wires its first pass stood at
+# 212,465 violations a fifth of the way through (trial on top-route-6),
+# against 6,014 at the end of a first pass from no wires.
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
@@ -80,8 +83,8 @@ report_state AFTER
 legalize_changed $block $before final
 
 # ROUTING
-# Nets whose pins changed, or whose cells were added, moved or resized, lose
-# their wires and are routed again.
+# Nets whose pins changed, or whose cells were added, moved or resized, get
+# new guides.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -100,8 +103,12 @@ dict for {name pins} [net_pins $block] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
-puts "ECO FINAL [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
+puts "ECO FINAL [dict size $moved] cells added, moved or resized, $rerouted nets with new guides"
 global_route -end_incremental -congestion_report_file reports/congestion_eco_final.rpt
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
