@@ -86,9 +86,3 @@ scheme = "qualified"
 from = ["u_coef.access_read_data"]
 to = ["u_ahb_regs.read_result"]
 reason = "the coefficient read word, held in core_clk until the AHB side takes it on the coefficient handshake's synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.frame_count", "u_coef_cdc.held_data"]
-to = ["scan_out"]
-reason = "two scan chains end on hclk registers, whose outputs also drive scan_out; the port carries the chain only in shift mode, where scan_clk clocks both sides, and has no function in functional mode (interface specification, Ports)"
