@@ -173,12 +173,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$partition_master ne ""} {
         # At the top, the RTL runs each top chain through the four chains of
         # one partition to scan_out. The top's own flops go after the
-        # partition, behind a lockup latch beside its last chain output. The
-        # latch is clocked with the top's registers (the tree step hangs it
-        # on the local tree), so that no top sink is clocked at the
-        # partition's pin, ahead of every register; open while the clock is
-        # low, it holds the partition's last bit across the skew between the
-        # two trees. Buffers that placement put on the port's wire go with it.
+        # partition, behind a lockup latch beside the first of them. The
+        # latch is clocked with the top's registers, so that no top sink is
+        # clocked at the partition's pin, ahead of every register. The long
+        # wire from the partition then ends at the latch, which waits for
+        # the falling edge anyway; beside the partition, the latch had half a
+        # cycle to cross it and missed setup by 27 ps. Buffers that placement
+        # put on the port's wire go with it.
         set previous_net [$out_term getNet]
         set part_out ""
         set buffers {}
@@ -211,7 +212,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             odb::dbInst_destroy $buffer
             if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
         }
-        lassign [$part_out getAvgXY] found x y
+        lassign [[lindex $members 0] getLocation] x y
         set part_clock [[[$part_out getInst] findITerm $partition_clock_pin] getNet]
         set previous_net [add_lockup $previous_net $part_clock $x $y]
     } else {
