@@ -65,13 +65,13 @@ them.
 figure                          value                      limit        run
 =============================== ========================== ============ ==============
 die at placement                625.1 x 208.4 um, 3.00:1   about 3:1    top-place-1
-die area, routed                130,465 um2                131,000 um2  top-signoff-1
-cells and macros                71,464 um2, 55%            \-           top-signoff-1
+die area, routed                130,465 um2                131,000 um2  top-route-7 
+cells and macros                71,336 um2, 55%            \-           top-route-7
 gaps next to a partition        10 um, 1 um at the edges   12 um        top-place-1
 =============================== ========================== ============ ==============
 
 top-place-1 was built on the partition of lane-place-1, which was 100.44 um
-high. The routed partition is 100.71 um high (6,961 um2 in lane-route-3), so
+high. The routed partition is 100.71 um high (6,961 um2 in lane-route-4), so
 the routed top is 625.1 x 208.7 um, which its die area and its bump pitch of
 69.57 um both show. The limit is the locked sign-off goal of the top.
 
@@ -136,26 +136,27 @@ The bumps sit at x = 34.27 + 69.57 i and y = 34.79 + 69.57 j um (i = 0 to 8,
 j = 0 to 2), VDD where i + j is even (14 bumps) and VSS where it is odd
 (13 bumps). ``make bump-sources`` writes the feed points from the routed
 database into signoff/horcajo_dps.sources.toml. Every M9 strap of a bump's net
-under its pad is a feed point, 37 for VDD and 36 for VSS in top-signoff-1.
+under its pad is a feed point, 37 for VDD and 36 for VSS in top-route-7.
 
 Static drop:
 
 =================== ========================================= ========= ==============================
 rail                drop                                      limit     run
 =================== ========================================= ========= ==============================
-VDD, top            1.90% (13.3 mV)                           2.0%      top-signoff-1
-VSS, top            1.44%                                     2.0%      top-signoff-1
-dps_lane            0.36%                                     1.0%      lane-route-3
-both levels         2.26%, the lane's drop and the top's VDD  3%        lane-route-3 and top-signoff-1
+VDD, top            1.92% (13.5 mV)                           2.0%      top-route-7
+VSS, top            1.62% (11.3 mV)                           2.0%      top-route-7
+dps_lane            0.33% VDD, 0.38% VSS                      1.0%      lane-route-4
+both levels         2.25%, the lane's drop and the top's VDD  3%        lane-route-4 and top-route-7
                     drop added
 =================== ========================================= ========= ==============================
 
 The worst drop lies at the coefficient table. The top's figures are estimates,
 because they rest on the partitions' abstracts and on the fixed powers that the
 sign-off configuration gives the SRAMs (2 mW a bank, 4 mW for the table).
-Sign-off's power figure for the block is 109.6 mW, 103.1 mW of it in the
-partitions and SRAMs (top-signoff-1). The analysis covers the block only, from
-the feed points down, so the chip's own drop above M9 adds to it.
+Sign-off's power figure for the block is 112.3 mW on the workload at TT, with
+each partition at the 7.57 mW of its own run (top-route-7). The analysis
+covers the block only, from the feed points down, so the chip's own drop above
+M9 adds to it.
 
 Clocks
 ------
@@ -176,10 +177,12 @@ defined in shift mode only, and the other three in functional mode only.
 core_clk enters at the northeast corner. A trunk of SLVT BUFx16f repeaters runs
 from the clock mux along the band between the partitions and the banks to the
 centre of the block, and a balanced tree takes it on to the eight partition
-clock pins. Every other core_clk sink hangs on a tap at the centre, delayed so
-that the top's registers and SRAMs arrive with the partitions' registers. The
-insertion that the chip sees is therefore the latency from the core_clk pin to
-the registers, which the timing models carry in their arcs.
+clock pins. The top's own core_clk sinks hang on a tap at the centre, except
+those more than 100 um east or west of it, which take a tap on the nearest
+eighth of the trunk. Each tap and each SRAM clock pin has a chain of delay
+buffers, so that the top's registers and SRAMs arrive with the partitions'
+registers. The insertion that the chip sees is therefore the latency from the
+core_clk pin to the registers, which the timing models carry in their arcs.
 
 rx_clkN reaches only lane N's receiver. hclk and scan_clk enter through the
 clock entry's muxes. The AHB registers hang on a tap of their own at their
@@ -195,28 +198,27 @@ arcs, and the hand-off SDC of each mode gives the port budgets below.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-These figures are from run top-signoff-1 and will be replaced by those of the
-next full run. They are flat over both levels at SS with the derates (the
-flat-clocks check on that run's netlists and parasitics), except the
-scan_clk figures, which come from its shift-mode hold paths.
+These figures are from run top-route-7, flat over both levels at SS with the
+derates (the flat-clocks check on that run's netlists and parasitics), except
+the shift-mode row, which is the tree stage's estimate on placement RC.
 
 ================== ===================== ==================== ================== ==============
 clock, from port   sinks                 insertion            skew               limit
 ================== ===================== ==================== ================== ==============
-core_clk           partition registers   676 to 763 ps        377 ps over both   595 ps, 100 ps
+core_clk           partition registers   570 to 621 ps        224 ps over both   595 ps, 100 ps
                                                               levels
-core_clk           top's registers       up to 803 ps
-rx_clkN            lane N's registers    166 to 168 ps        24.6 to 24.8 ps    350 ps, 80 ps
-hclk               AHB registers         not in the record    \-                 \-
-scan_clk (shift)   AHB registers         about 270 ps         \-                 \-
-scan_clk (shift)   core_clk registers    about 600 ps         \-                 \-
+core_clk           top's registers       up to 685 ps
+core_clk           SRAM clock pins       up to 597 ps
+rx_clkN            lane N's registers    145.6 to 147.6 ps    24.9 to 25.1 ps    350 ps, 80 ps
+hclk               AHB registers         546 to 729 ps        \-                 \-
+scan_clk (shift)   AHB and core          543 and 534 ps from  \-                 \-
+                   registers             the clock muxes
 ================== ===================== ==================== ================== ==============
 
-The core_clk insertion and skew are both open. Lanes 4 to 7 are clocked 55 to
-75 ps after lanes 0 to 3, and the tree stage had estimated 606.8 ps at the
-partition registers from placement RC. In shift mode the AHB registers are
-clocked about 330 ps before the core registers. The next layout will change
-all of these latencies.
+The core_clk insertion and skew are both open (signoff/pending). The latest
+sinks are lockup latches, measured on their falling edge, lanes 3 to 5 are
+late because one trunk net was routed on M2 and M3 at the last route, and the
+top's registers sit about 40 ps after the lanes' (runs/top-route-7.rst).
 
 Port budgets and constraints
 ----------------------------
@@ -457,7 +459,7 @@ misplaced, and no result differed from the reference. That run keeps tready
 high and has no reset, lane stop or packet error. The testbench's backpressure
 run covers tready stalls within and beyond the budget (design review, row C5),
 and its skew_ppm run covers 12 words of skew at +/-300 ppm over two-subframe
-frames (row C2). In top-signoff-1 the bench gave 12 words of lane skew and no
+frames (row C2). In top-route-7 the bench gave 12 words of lane skew and no
 word lost.
 
 Test
@@ -468,8 +470,10 @@ partition N at its scan_in[0], runs through the partition's four chains in
 series, as the RTL connects them, and then through about an eighth of the
 top's own flops to scan_out[N]. Every scan flop is an SDFHx1, whose only output
 is QN, so a chain inverts once per flop, and lockup latches stand where a chain
-passes from one clock tree to another, the first of them beside the
-partition's last chain output and clocked from the partition's branch. Shift at
+passes from one clock tree to another, the first of them between the
+partition's last chain output and the first of the top's flops, beside that
+flop and on the top's tree. Every chain begins and ends on core_clk
+registers, and the AHB registers take the middles of chains 3 to 5. Shift at
 100 MHz on scan_clk with test_mode and scan_en at 1, and the resets held
 inactive.
 
@@ -493,51 +497,36 @@ constraints of its own.
 ================= ======= =========================================== ==============
 level             chains  scan flops                                  run
 ================= ======= =========================================== ==============
-horcajo_dps       8       44,809 over both levels, about 5,600 a      top-signoff-1
-                          chain, every chain shifts on the routed
-                          netlists
-dps_lane          4       not in the run records                      \-
+horcajo_dps       8       44,809 over both levels: chain N holds the     top-route-7
+                          5,329 flops of partition N and 272 of the
+                          top's (273 in chain 7)
+dps_lane          4       5,329: 1,332 a chain, 1,333 in chain 3       lane-route-4
 ================= ======= =========================================== ==============
 
-At 100 MHz a load of about 5,600 flops takes about 56 us. The lengths of the
-single chains are not in the run records. Note that shift-mode hold is open in
-top-signoff-1 (see Open items).
+At 100 MHz a load of 5,602 flops takes about 56 us. Every chain shifts on the
+routed netlists (scan-shift-top on top-route-7, 8 of 8 chains), and shift-mode hold passes at
+every corner in sign-off.
 
 Open items
 ----------
 
-This list is that of run top-signoff-1 and will change with the next run. Paths
+This list is that of run top-route-7 on the lane of lane-route-4. Paths
 through the SRAMs are estimates.
 
 ============ ========================================== ================================= ==============
-check        item                                       figure (top-signoff-1)            limit
+check        item                                       figure (top-route-7)              limit
 ============ ========================================== ================================= ==============
-flat-clocks  core_clk insertion and skew over both      803 ps, 377 ps                    595 ps, 100 ps
+flat-clocks  core_clk insertion and skew over both      685.3 ps, 224.3 ps at SS          595 ps, 100 ps
              levels
-slack        shift-mode hold, hclk registers into core  -279 ps at SS on 348 endpoints    0
-             registers
-slack        shift-mode output hold, ahb_hrdata[1]      -3.9 ps at FF                     0
-slack        functional setup, the coefficient          -24.5 ps at SS on 2 endpoints     0
-             handshake's data into u_coef
-electrical   slew, worst in the coefficient access      140 pins over the limit at SS,    320 ps
-             path                                       worst 456 ps
-electrical   scan_clk port buffer                       none before the two clock muxes   one buffer
-clocks       clock slew at the lockup latches beside    84 ps at TT                       60 ps
-             the partition pins
-clocks       core reset synchronizer's port skew        90 ps after the mean at SS        50 ps
-crossings    hresetn into the AHB register file         376 unlisted                      none
-constrained  core_clk to hclk scan paths                2 read as unbounded               none
-equiv, rtl   partition scan inputs                      32 rewired by the chains          none
-gray-report  read pointer skew, lane of lane-route-2    259 ps at SS                      150 ps
-mutants      dps_lane's mutants (lane-route-3)          25 of 30 caught                   26
+flat-timing  paths across the partition pins, flat      setup -30.0 ps, hold -18.3 ps at  0
+                                                        SS; hold -10.5 ps at FF
+clocks       port skew of u_merge/m_axis_tdata[4] and   59.6 ps at SS, 52.5 ps at TT      50 ps
+             [25], behind a clock slew buffer
+mutants      dps_lane's mutants (lane-route-4)          25 of 30 caught                   26
 ============ ========================================== ================================= ==============
 
-Since that run the constraints time hresetn as an AHB input on hclk, the RTL
-connects the partition scan chains, and the flow puts a port buffer on
-scan_clk, gives the trunk its rule on M6 and M7, places the reset
-synchronizers with their loads, balances the AHB tap as shift mode sees it and
-adds an ECO stage for slew and hold on extracted wires. No run has measured
-these changes yet. The top has not been rebuilt on the lane of
-lane-route-3, whose read pointer skew is 39.1 ps. ``make views`` has not been
-run on the routed top, and ``make signoff`` has not been run end to end from a
-clean checkout.
+Sign-off at the top passes setup (+10.1 ps at SS), hold (+3.8 ps at TT), slew,
+crossings, drc and lvs, timing each lane by its timing view. Flat timing of the same database misses
+on paths that cross the partition pins, so a chip that times the slice flat
+must allow for them until they are closed. ``make signoff`` has been run end to end from
+a clean checkout only at an earlier commit (runs/runs.rst).

@@ -386,29 +386,29 @@ Budgets at SS with the 5% derate:
 Our own flat clock script checks these figures over top and partition
 registers, because the sign-off command counts only the top's own registers.
 
-Measured on routed wires (top-route-6 on lane-route-4, SS with the derate):
+Measured on routed wires (top-route-7 on lane-route-4, SS with the derate):
 
 ================================== ============ ======================
 share                              budget       measured
 ================================== ============ ======================
-port to partition clock pin        300 ps       358 to 411 ps nominal
-                                                (top-route-4)
+port to partition clock pin        300 ps       302 to 334 ps early
+                                                (lanes 2 and 3)
 partition pin to its registers     200 ps       188.3 ps mean
                                                 (lane-route-4)
-partition registers, late          500 ps       574.1 to 586.4 ps
-SRAM clock pins, late              500 ps       576.6 ps
-top registers, early to late       \-           331.8 to 672.2 ps
-skew across both levels            95 ps        320.8 ps
+partition registers, late          500 ps       569.6 to 620.5 ps
+SRAM clock pins, late              500 ps       596.9 ps
+top registers, early to late       \-           474.3 to 685.3 ps
+skew across both levels            95 ps        224.3 ps
 ================================== ============ ======================
 
-The trunk is over its share by 60 to 110 ps. Its horizontal runs do not stay
-in the band: global routing lifts them into the bank row, 17 to 60 um up, and
-the east half's climb is longer (132 um of M5 on one quarter net, against
-60 um in the west), so lanes 4 to 7 arrived 35 to 50 ps after lanes 0 to 3
-in top-route-4. The partitions' registers still land within 595 ps because
-the lane's tree is 12 ps under its share. The skew miss comes from the top's
-own sinks, the scan lockups on the branch nets and one long net of the local
-tap, not from the partitions.
+The trunk now keeps its share where it stays on M6, as the branch to lane 2
+does (302 ps at the pin). At the last route one eighth net took 88 um of M2
+and M3, and lane 3's pin came 31 ps later. The top's own sinks hang on the
+centre tap or, beyond 100 um from the centre, on taps of the trunk's eighths,
+and the lockup latches are on those taps. The taps were balanced on
+global-route wires and land about 40 ps after the lanes' registers, and the
+latest sinks are lockup latches, whose falling edge passes every buffer of
+the trunk more slowly than the rising one (runs/top-route-7.rst).
 
 rx_clkN
 ~~~~~~~

@@ -30,6 +30,7 @@ top-route-4    horcajo_dps    sign-off (FAIL)  -15.6     -19.5    -1.2 sh.  0   
 lane-route-4   dps_lane       sign-off (OPEN)  +31.3     0        +7.2      0          0     4,299 um2 cells, 63%
 top-route-5    horcajo_dps    sign-off (FAIL)  +8.6      0        +3.6      0          \-    71,271 um2 with macros
 top-route-6    horcajo_dps    sign-off (FAIL)  +1.6      0        -2.1      0          0 s.  71,320 um2 with macros
+top-route-7    horcajo_dps    sign-off (OPEN)  +10.1     0        +3.8      0          0 s.  71,336 um2 with macros
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -53,4 +54,5 @@ Records:
 - top-route-4.rst: the top's trunk, shift hold and electrical misses at their causes; its netlist gave two drivers to the scan outputs
 - lane-route-4.rst: the lane with the hold-buffer causes removed, open on mutants alone
 - top-route-5.rst: the ECO stages tried on the lane of lane-route-3
-- top-route-6.rst: the top on lane-route-4 with the ECO stages, the closing build of this pass
+- top-route-6.rst: the top on lane-route-4 with the ECO stages
+- top-route-7.rst: lockups on the top's tree, chains ending on core registers, far taps and the final ECO round
