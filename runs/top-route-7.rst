@@ -20,7 +20,10 @@ three things.
 The flow also gained 5_5_eco_final, a last ECO round on the extracted wires
 of the ECO's full route, and flat timing now leaves out the hold checks into
 the lanes' synchronizer first stages in shift mode, as the lane's own shift
-constraints do.
+constraints do. A lane without such pins stops the check: with the lane's
+netlist renamed from stage1 to stageX, flat-timing failed on "no synchronizer
+first stage matches u_lane0/u_elastic/*sync*/stage1*/D". On top-route-6 the
+exception took flat shift hold from -264.6 to +19.8 ps at SS.
 
 Trials
 ------
