@@ -85,7 +85,7 @@ Open (signoff/pending lists the sign-off items with their figures):
 
 - the core clock across the levels (685 ps, 224 ps in top-route-7): its
   lockup latches are late on their falling edge, one trunk net took M2 and M3
-  at the last route and made lanes 3 to 5 late, and the top's taps were
+  in the ECO's route and made lane 3 late, and the top's taps were
   balanced on global-route wires and sit 40 ps after the lanes; three layouts
   have missed this target, so it stays listed with its best figures
 - flat timing across the partition pins (setup -30.0 ps, hold -18.3 ps at
