@@ -87,7 +87,8 @@ Open (signoff/pending lists the sign-off items with their figures):
   lockup latches are late on their falling edge, one trunk net took M2 and M3
   in the ECO's route and made lane 3 late, and the top's taps were
   balanced on global-route wires and sit 40 ps after the lanes; three layouts
-  have missed this target, so it stays listed with its best figures
+  have missed this target, so it stays listed (top-route-6 had the lower
+  insertion, 672 ps, and top-route-7 the lower skew)
 - flat timing across the partition pins (setup -30.0 ps, hold -18.3 ps at
   SS), where the top's sign-off with the lane's timing view passes
 - port skew of two stream registers (59.6 ps against 50), behind a clock slew
