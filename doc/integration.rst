@@ -216,10 +216,10 @@ scan_clk (shift)   AHB and core          543 and 534 ps from  \-                
 ================== ===================== ==================== ================== ==============
 
 The core_clk insertion and skew are both open (signoff/pending). The latest
-sinks are lockup latches, measured on their falling edge. Lane 3 is late
-because one trunk net was routed on M2 and M3, lanes 4 and 5 because the east
-half of the trunk is slower, and the top's registers sit about 40 ps after
-the lanes' (runs/top-route-7.rst).
+sinks are lockup latches, measured on their falling edge. Lanes 3 to 5 are
+late where two taps of the top's own sinks stand about 50 um from the trunk
+and stretch its nets, and the top's registers sit about 40 ps after the
+lanes' (runs/top-route-7.rst).
 
 Port budgets and constraints
 ----------------------------

@@ -402,9 +402,9 @@ skew across both levels            95 ps        224.3 ps
 ================================== ============ ======================
 
 The trunk now keeps its share where it stays on M6, as the branch to lane 2
-does (302 ps at the pin). In the ECO's route one eighth net took 98 um of M2
-and M3, and lane 3's pin came 32 ps later. The east half still reaches lanes
-4 and 5 17 ps after lane 2. The top's own sinks hang on the
+does (302 ps at the pin). Two far taps stand about 50 um from their eighth
+buffers and stretch those nets, one of them on M2 and M3, and lane 3's pin
+comes 32 ps after lane 2's. Lanes 4 and 5 come 17 ps after lane 2. The top's own sinks hang on the
 centre tap or, beyond 100 um from the centre, on taps of the trunk's eighths,
 and the lockup latches are on those taps. The taps were balanced on
 global-route wires and land about 40 ps after the lanes' registers, and the

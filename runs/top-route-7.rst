@@ -137,13 +137,16 @@ the insertion rose. Three causes remain, read from the paths.
   685 ps), measured on their falling edge, which every buffer of the trunk
   and the tree passes more slowly than the rising one. The latest top
   register is u_merge/m_axis_tdata[4] at 638 ps.
-- Lanes 3 to 5 are late. The ECO's full route took the trunk net
-  clock_eighth_1_out onto 86.6 um of M3 and 11.8 um of M2 (its twins ran on
-  M6 alone), and the final round, which keeps the guides of untouched nets,
-  routed it the same way. Lane 3's pin is reached 32 ps after lane 2's
+- Lanes 3 to 5 are late. clock_far_tap_1 and clock_far_tap_2 stand 53 um
+  west and 48 um east of their eighth buffers (at 175 and 435 um, against
+  228 and 387 um), so the eighth nets stretch out to them. Every route of
+  this build, the first one included, took the stretch of
+  clock_eighth_1_out on M3 (86.6 um of M3 and 11.8 um of M2, where its twins
+  ran on M6 alone), and lane 3's pin is reached 32 ps after lane 2's
   (clock_pin_u_lane3 58.9 ps against 27.1 ps). Lanes 4 and 5 are reached
-  17 ps after lane 2 through the east half of the tree (clock_eighth_2
-  70.0 ps against clock_eighth_1 43.8 ps), the asymmetry of top-route-4.
+  17 ps after lane 2 (the clock_eighth_2 stage takes 70.0 ps against 43.8 ps
+  for clock_eighth_1); whether the far tap's stretch causes that was not
+  traced.
 - The top's registers sit 40 ps after the lanes' (median 571 ps against 523
   to 549 ps). The taps were balanced to 600.3 ps, the partitions' registers
   as the top read them on global-route wires, which extraction put lower.
@@ -161,7 +164,8 @@ signoff/pending with top-route-7's figures.
 Not done
 --------
 
-- Holding the trunk's nets to M6 and M7 in the ECO's global route, for
-  example by routing them first, or by keeping the wires of the first route.
+- Keeping each far tap and its delay chain beside its eighth buffer (the
+  taps were not fixed in place after the tree was built, and where they were
+  moved was not traced).
 - Balancing the taps on extracted wires after the last route.
 - A clock slew fix that adds no delay to port registers (the port skew row).

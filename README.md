@@ -84,8 +84,8 @@ share, each seen to fail on a bad input and each run on the routed levels.
 Open (signoff/pending lists the sign-off items with their figures):
 
 - the core clock across the levels (685 ps, 224 ps in top-route-7): its
-  lockup latches are late on their falling edge, one trunk net took M2 and M3
-  in the ECO's route and made lane 3 late, and the top's taps were
+  lockup latches are late on their falling edge, lanes 3 to 5 are late where
+  two far taps stand 50 um from the trunk and stretch its nets, and the taps were
   balanced on global-route wires and sit 40 ps after the lanes; three layouts
   have missed this target, so it stays listed (top-route-6 had the lower
   insertion, 672 ps, and top-route-7 the lower skew)
