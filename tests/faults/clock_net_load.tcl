@@ -4,16 +4,26 @@ set input [open $source]
 set output [open $target w]
 set state outside
 set net ""
+set names {}
+set scale 1.0
 while {[gets $input line] >= 0} {
-    if {$state eq "outside" && [regexp {^\*D_NET (\S+) (\S+)} $line -> name total] && [string match $pattern $name]} {
+    if {[regexp {^\*C_UNIT ([0-9.]+) (PF|FF)} $line -> size unit]} {
+        set scale [expr {$unit eq "PF" ? 1e-3 / $size : 1.0 / $size}]
+    }
+    # Sign-off's SPEF names its nets through the name map.
+    if {$state eq "outside" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index mapped]} {
+        dict set names $index $mapped
+    }
+    if {$state eq "outside" && [regexp {^\*D_NET (\S+) (\S+)} $line -> name total]
+        && [string match $pattern [expr {[dict exists $names $name] ? [dict get $names $name] : $name}]]} {
         set net $name
-        set line "*D_NET $name [expr {$total + $added}]"
+        set line "*D_NET $name [expr {$total + $added * $scale}]"
         set state net
     } elseif {$state eq "net" && $line eq "*CAP"} {
         set state cap
     } elseif {$state eq "cap" && [llength $line] == 3} {
         lassign $line index node value
-        set line "$index $node [expr {$value + $added}]"
+        set line "$index $node [expr {$value + $added * $scale}]"
         set state done
     }
     puts $output $line
