@@ -526,8 +526,9 @@ clocks       port skew of u_merge/m_axis_tdata[4] and   59.6 ps at SS, 52.5 ps a
 mutants      dps_lane's mutants (lane-route-4)          25 of 30 caught                   26
 ============ ========================================== ================================= ==============
 
-Sign-off at the top passes setup (+10.1 ps at SS), hold (+3.8 ps at TT), slew,
-crossings, drc and lvs, timing each lane by its timing view. Flat timing of the same database misses
-on paths that cross the partition pins, so a chip that times the slice flat
-must allow for them until they are closed. ``make signoff`` has been run end to end from
-a clean checkout only at an earlier commit (runs/runs.rst).
+Sign-off at the top passes setup (+10.1 ps at SS), hold (+3.8 ps at TT),
+slew, crossings, drc and lvs, timing each lane by its timing view. Flat timing
+of the same database misses on paths that cross the partition pins, so a chip
+that times the slice flat must allow for them until they are closed.
+``make signoff`` has been run end to end from a clean checkout only at an
+earlier commit, whose figures it rebuilt (runs/make-signoff-1.rst).

@@ -56,3 +56,4 @@ Records:
 - top-route-5.rst: the ECO stages tried on the lane of lane-route-3
 - top-route-6.rst: the top on lane-route-4 with the ECO stages
 - top-route-7.rst: lockups on the top's tree, chains ending on core registers, far taps and the final ECO round
+- make-signoff-1.rst: make signoff from a clean checkout of 5baa242, which rebuilt lane-route-4 and top-route-6 figure for figure

@@ -95,7 +95,10 @@ Open (signoff/pending lists the sign-off items with their figures):
   buffer of the ECO
 - the lane's mutant shortfall of one, with the survivors' reasons
 - `make signoff` has been run end to end from a clean checkout only at commit
-  5baa242, before these changes (see runs/runs.rst)
+  5baa242, before these changes (runs/make-signoff-1.rst). It rebuilt every
+  sign-off figure of lane-route-4 and top-route-6, and two of its checks on
+  bad inputs could not build their bad input; both are fixed and were rerun
+  by hand on that run's files
 
 ## Building and testing
 
