@@ -530,5 +530,13 @@ Sign-off at the top passes setup (+10.1 ps at SS), hold (+3.8 ps at TT),
 slew, crossings, drc and lvs, timing each lane by its timing view. Flat timing
 of the same database misses on paths that cross the partition pins, so a chip
 that times the slice flat must allow for them until they are closed.
+
+The lane's timing view (dps_lane_SS.lib and the other corners) reads these
+paths better than the lane does. Each input has one setup and one hold
+value, which hold for a zero input transition, each output has one late
+arc, and the view carries none of the lane's derates. A parent that times
+the lane by its view should keep the slew at the lane's inputs low and allow
+about 25 ps of hold on registers that capture from the lane's outputs
+(runs/top-route-8.rst).
 ``make signoff`` has been run end to end from a clean checkout only at an
 earlier commit, whose figures it rebuilt (runs/make-signoff-1.rst).

@@ -11,6 +11,8 @@ overflow of its two global routes. Top figures also rest on
 the lane's timing view written from its placed database and on the
 typical-only SRAM views. DRC 0 s. is sign-off's deck on a sample of windows
 (265 of 1,323 at the top).
+top-route-8 gives the flow's final report and the router's violations,
+since sign-off was not run on it.
 
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 run            level          stage reached    WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area
@@ -31,6 +33,7 @@ lane-route-4   dps_lane       sign-off (OPEN)  +31.3     0        +7.2      0   
 top-route-5    horcajo_dps    sign-off (FAIL)  +8.6      0        +3.6      0          \-    71,271 um2 with macros
 top-route-6    horcajo_dps    sign-off (FAIL)  +1.6      0        -2.1      0          0 s.  71,320 um2 with macros
 top-route-7    horcajo_dps    sign-off (OPEN)  +10.1     0        +3.8      0          0 s.  71,336 um2 with macros
+top-route-8    horcajo_dps    routed (FAIL)    -127.0    -1,594   +12.4     0          0     71,635 um2 with macros
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -57,3 +60,4 @@ Records:
 - top-route-6.rst: the top on lane-route-4 with the ECO stages
 - top-route-7.rst: lockups on the top's tree, chains ending on core registers, far taps and the final ECO round
 - make-signoff-1.rst: make signoff from a clean checkout of 5baa242, which rebuilt lane-route-4 and top-route-6 figure for figure
+- top-route-8.rst: why the lane's timing view reads the partition pins better than flat timing, and a rebuild with the fixes that missed setup, not adopted

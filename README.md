@@ -90,7 +90,13 @@ Open (signoff/pending lists the sign-off items with their figures):
   have missed this target, so it stays listed (top-route-6 had the lower
   insertion, 672 ps, and top-route-7 the lower skew)
 - flat timing across the partition pins (setup -30.0 ps, hold -18.3 ps at
-  SS), where the top's sign-off with the lane's timing view passes
+  SS), where the top's sign-off with the lane's timing view passes. The
+  view is the cause: its input setup values hold for a zero input transition
+  while the top delivers up to 294 ps, and its output arcs are late arcs
+  without derates. A rebuild with setup values at a 100 ps budget and the
+  gaps as repair margins (top-route-8) routed with setup at -127 ps, through
+  delay cells that the ECO's wire repair took as buffers, and was not
+  adopted (runs/top-route-8.rst)
 - port skew of two stream registers (59.6 ps against 50), behind a clock slew
   buffer of the ECO
 - the lane's mutant shortfall of one, with the survivors' reasons
