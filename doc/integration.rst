@@ -538,5 +538,5 @@ arc, and the view carries none of the lane's derates. A parent that times
 the lane by its view should keep the slew at the lane's inputs low and allow
 about 25 ps of hold on registers that capture from the lane's outputs
 (runs/top-route-8.rst).
-``make signoff`` has been run end to end from a clean checkout only at an
-earlier commit, whose figures it rebuilt (runs/make-signoff-1.rst).
+``make signoff`` from a clean checkout of release 1.0 (commit e886a72)
+rebuilt these figures (runs/make-signoff-2.rst).

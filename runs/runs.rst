@@ -61,3 +61,4 @@ Records:
 - top-route-7.rst: lockups on the top's tree, chains ending on core registers, far taps and the final ECO round
 - make-signoff-1.rst: make signoff from a clean checkout of 5baa242, which rebuilt lane-route-4 and top-route-6 figure for figure
 - top-route-8.rst: why the lane's timing view reads the partition pins better than flat timing, and a rebuild with the fixes that missed setup, not adopted
+- make-signoff-2.rst: make signoff from a clean checkout of e886a72 (release 1.0), which rebuilt lane-route-4 and top-route-7 figure for figure

@@ -22,6 +22,10 @@ its skew 224 ps against 595 ps and 100 ps, after three layouts that each
 removed one cause, and flat timing misses setup by 30 ps and hold by 18 ps
 on paths across the partition pins.
 
+Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
+rebuilt every figure in the table below with `make signoff`
+(runs/make-signoff-2.rst).
+
 RTL freeze: the RTL is frozen at commit 50f905d, with the top's scan chain
 connections of 3ae62c7 (the partitions' chain ports connected in the RTL, for
 the equivalence and RTL checks). From here on an RTL change needs a reason
@@ -100,11 +104,9 @@ Open (signoff/pending lists the sign-off items with their figures):
 - port skew of two stream registers (59.6 ps against 50), behind a clock slew
   buffer of the ECO
 - the lane's mutant shortfall of one, with the survivors' reasons
-- `make signoff` has been run end to end from a clean checkout only at commit
-  5baa242, before these changes (runs/make-signoff-1.rst). It rebuilt every
-  sign-off figure of lane-route-4 and top-route-6, and two of its checks on
-  bad inputs could not build their bad input; both are fixed and were rerun
-  by hand on that run's files
+- `make signoff` from a clean checkout of e886a72 (make-signoff-2) rebuilt
+  every figure of lane-route-4 and top-route-7. It has not been run at later
+  commits, which change only documents
 
 ## Building and testing
 
