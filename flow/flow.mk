@@ -180,6 +180,11 @@ top-route: top-cts
 	@$(STAGE) $(TOP)/5_route.odb "$(call openroad_stage,horcajo_dps,route_detail.tcl,5_route,INPUT=5_2_balance.odb OUTPUT=5_route.odb)" \
 	    $(TOP)/5_2_balance.odb $(TOP_SETTINGS) $(TCL)/route_detail.tcl
 
+# Repairs on flat timing across the partition pins, in rounds, each judged
+# on the extracted wires of the one before: flat slack under these margins
+# (ps) is repaired.
+FLAT_ECO_ENV = SDC=$(TOP_SDC) INPUT=5_5_eco_final.odb OUTPUT=5_6_flat_eco.odb LANE_NETLIST=$(LANE)/6_final.v \
+    LANE_SPEF=$(LANE)/dps_lane.spef ROUNDS=2 SETUP_MARGIN=10 HOLD_MARGIN=5
 TOP_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef
 top-final: top-route
 	@$(STAGE) $(TOP)/5_3_eco.odb "$(call openroad_stage,horcajo_dps,eco.tcl,5_3_eco,$(TOP_ENV) INPUT=5_route.odb OUTPUT=5_3_eco.odb SDC=$(TOP_SDC))" \
@@ -188,8 +193,13 @@ top-final: top-route
 	    $(TOP)/5_3_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_route.tcl
 	@$(STAGE) $(TOP)/5_5_eco_final.odb "$(call openroad_stage,horcajo_dps,eco_final.tcl,5_5_eco_final,$(TOP_ENV) INPUT=5_4_eco_route.odb OUTPUT=5_5_eco_final.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/5_4_eco_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_final.tcl
-	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_5_eco_final.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_5_eco_final.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
+	@$(STAGE) $(TOP)/5_6_flat_eco.odb "cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(TOP_ENV) $(FLAT_ECO_ENV) \
+	        sh $(PROJECT_DIR)/flow/flat_eco.sh > logs/5_6_flat_eco.log 2>&1 || { tail -30 logs/5_6_flat_eco.log; exit 1; }" \
+	    $(TOP)/5_5_eco_final.odb $(LANE)/6_final.v $(LANE)/dps_lane.spef $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	    $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_flat.tcl $(TCL)/flat_extract.tcl $(TCL)/flat_paths.tcl \
+	    $(PROJECT_DIR)/flow/flat_eco.sh $(PROJECT_DIR)/scripts/sta_design.tcl
+	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_6_flat_eco.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_6_flat_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
 	@$(STAGE) $(TOP)/6_final.gds "$(call stream,$(TOP),horcajo_dps,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds)" \
 	    $(TOP)/6_final.odb $(LANE)/6_final.gds
 

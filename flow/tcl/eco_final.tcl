@@ -37,16 +37,6 @@ proc report_state {label} {
 }
 report_state BEFORE
 
-# The pins of every net, to find the nets that the repairs change.
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-    }
-    return $pins
-}
-
 remove_fillers
 set before [placement_state $block]
 set pins_before [net_pins $block]
@@ -85,25 +75,8 @@ legalize_changed $block $before final
 # ROUTING
 # Nets whose pins changed, or whose cells were added, moved or resized, get
 # new guides.
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        dict set moved $name 1
-    }
-}
-set rerouted 0
-dict for {name pins} [net_pins $block] {
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $moved [lindex $pin 0]]} { set touched 1 }
-    }
-    if {!$touched} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
-}
-puts "ECO FINAL [dict size $moved] cells added, moved or resized, $rerouted nets with new guides"
+lassign [clear_changed_wires $block $before $pins_before] moved rerouted
+puts "ECO FINAL $moved cells added, moved or resized, $rerouted nets with new guides"
 global_route -end_incremental -congestion_report_file reports/congestion_eco_final.rpt
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
