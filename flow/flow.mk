@@ -180,11 +180,12 @@ top-route: top-cts
 	@$(STAGE) $(TOP)/5_route.odb "$(call openroad_stage,horcajo_dps,route_detail.tcl,5_route,INPUT=5_2_balance.odb OUTPUT=5_route.odb)" \
 	    $(TOP)/5_2_balance.odb $(TOP_SETTINGS) $(TCL)/route_detail.tcl
 
-# Repairs on flat timing across the partition pins, in rounds, each judged
-# on the extracted wires of the one before: flat slack under these margins
-# (ps) is repaired.
+# Repairs on flat timing across the partition pins: flat slack under these
+# margins (ps) is repaired in one round, and the round is judged flat again
+# on its extracted wires. A second round only resized the buffer of the
+# first and lost 10 ps (top-route-9).
 FLAT_ECO_ENV = SDC=$(TOP_SDC) INPUT=5_5_eco_final.odb OUTPUT=5_6_flat_eco.odb LANE_NETLIST=$(LANE)/6_final.v \
-    LANE_SPEF=$(LANE)/dps_lane.spef ROUNDS=2 SETUP_MARGIN=10 HOLD_MARGIN=5
+    LANE_SPEF=$(LANE)/dps_lane.spef ROUNDS=1 SETUP_MARGIN=10 HOLD_MARGIN=5
 TOP_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef
 top-final: top-route
 	@$(STAGE) $(TOP)/5_3_eco.odb "$(call openroad_stage,horcajo_dps,eco.tcl,5_3_eco,$(TOP_ENV) INPUT=5_route.odb OUTPUT=5_3_eco.odb SDC=$(TOP_SDC))" \

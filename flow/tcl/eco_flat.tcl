@@ -12,10 +12,12 @@
 #         flat shortfall, and no further than the view's setup slack allows;
 #   setup into a lane: where the top wire to the lane's first cell takes
 #         over 20 ps, a buffer half-way along it, so that the pin's edge is
-#         sharp, and a pin behind such a buffer already has it sized up one
-#         step a round; on a short wire the driver is sized up instead (a
-#         buffer there added more delay than the sharper edge saved: -3.6 ps
-#         from +9.9 ps at u_lane3/scan_in[0], in a trial on top-route-7).
+#         sharp. A pin on a short wire, or behind such a buffer already, is
+#         listed and left: a buffer on a short wire added more delay than the
+#         sharper edge saved (-3.6 ps from +9.9 ps at u_lane3/scan_in[0], in
+#         a trial on top-route-7), and the half-way buffer at
+#         u_lane7/coef_data[233] sized up one step took it from +4.1 ps to
+#         -6.0 ps (top-route-9), since the larger input loads the long wire.
 # The view is used only to measure each change; flat_paths.tcl judges the
 # result on extracted wires after routing.
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
@@ -52,7 +54,6 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set max_hold_cells 6                 ;# a pin
 set setup_buffer BUFx6f_ASAP7_75t_L
 set long_wire 20.0                   ;# ps from the top's driver to the lane's first cell
-set upsize_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
 proc lane_of {name} {
     if {[regexp {^(u_lane[0-7])/} $name -> lane]} { return $lane }
@@ -155,26 +156,17 @@ dict for {pin need} $setup_needs {
     set master [[$driver getMaster] getName]
     set wire [dict get $entry_wires $pin]
     if {[string match flat_setup_* [$driver getName]] || $wire <= $long_wire} {
-        # A buffer of an earlier round, or the driver of a short wire: one
-        # size up.
-        if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size flavour]
-            || [set step [lsearch -exact $upsize_steps $size]] < 0 || $step == [llength $upsize_steps] - 1} {
-            puts "FLAT ECO setup [format %.1f $need] ps short at $pin: wire [format %.1f $wire] ps, [$driver getName] ($master) not sized up"
-            continue
-        }
-        set larger [lindex $upsize_steps [expr {$step + 1}]]$flavour
-        replace_cell [$driver getName] $larger
-        puts "FLAT ECO setup [format %.1f $need] ps short at $pin: wire [format %.1f $wire] ps, [$driver getName] $master -> $larger"
-    } else {
-        lassign [pin_location $pin] pin_x pin_y
-        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-        set x [expr {($pin_x + $driver_x) / 2.0 / $dbu}]
-        set y [expr {($pin_y + $driver_y) / 2.0 / $dbu}]
-        set name flat_setup_${round}_[incr fixes]
-        insert_buffer -buffer_cell $setup_buffer -load_pins [get_pins $pin] -buffer_name $name \
-            -net_name ${name}_net -location [list $x $y]
-        puts "FLAT ECO setup [format %.1f $need] ps short at $pin: wire [format %.1f $wire] ps, $name at ([format %.1f $x], [format %.1f $y]) after $master"
+        puts "FLAT ECO setup [format %.1f $need] ps short at $pin: wire [format %.1f $wire] ps after [$driver getName] ($master), left"
+        continue
     }
+    lassign [pin_location $pin] pin_x pin_y
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set x [expr {($pin_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($pin_y + $driver_y) / 2.0 / $dbu}]
+    set name flat_setup_${round}_[incr fixes]
+    insert_buffer -buffer_cell $setup_buffer -load_pins [get_pins $pin] -buffer_name $name \
+        -net_name ${name}_net -location [list $x $y]
+    puts "FLAT ECO setup [format %.1f $need] ps short at $pin: wire [format %.1f $wire] ps, $name at ([format %.1f $x], [format %.1f $y]) after $master"
 }
 
 # HOLD
