@@ -198,19 +198,19 @@ arcs, and the hand-off SDC of each mode gives the port budgets below.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-These figures are from run top-route-7, flat over both levels at SS with the
+These figures are from run top-route-9, flat over both levels at SS with the
 derates (the flat-clocks check on that run's netlists and parasitics), except
 the shift-mode row, which is the tree stage's estimate on placement RC.
 
 ================== ===================== ==================== ================== ==============
 clock, from port   sinks                 insertion            skew               limit
 ================== ===================== ==================== ================== ==============
-core_clk           partition registers   570 to 621 ps        224 ps over both   595 ps, 100 ps
+core_clk           partition registers   573 to 623 ps        222 ps over both   595 ps, 100 ps
                                                               levels
-core_clk           top's registers       up to 685 ps
-core_clk           SRAM clock pins       up to 597 ps
+core_clk           top's registers       up to 684 ps
+core_clk           SRAM clock pins       up to 598 ps
 rx_clkN            lane N's registers    145.6 to 147.6 ps    24.9 to 25.1 ps    350 ps, 80 ps
-hclk               AHB registers         546 to 729 ps        \-                 \-
+hclk               AHB registers         546 to 728 ps        \-                 \-
 scan_clk (shift)   AHB and core          543 and 534 ps from  \-                 \-
                    registers             the clock muxes
 ================== ===================== ==================== ================== ==============
@@ -219,7 +219,7 @@ The core_clk insertion and skew are both open (signoff/pending). The latest
 sinks are lockup latches, measured on their falling edge. Lanes 3 to 5 are
 late where two taps of the top's own sinks stand about 50 um from the trunk
 and stretch its nets, and the top's registers sit about 40 ps after the
-lanes' (runs/top-route-7.rst).
+lanes' (traced in runs/top-route-7.rst, whose tree top-route-9 keeps).
 
 Port budgets and constraints
 ----------------------------
@@ -511,32 +511,35 @@ every corner in sign-off.
 Open items
 ----------
 
-This list is that of run top-route-7 on the lane of lane-route-4. Paths
+This list is that of run top-route-9 on the lane of lane-route-4. Paths
 through the SRAMs are estimates.
 
 ============ ========================================== ================================= ==============
-check        item                                       figure (top-route-7)              limit
+check        item                                       figure (top-route-9)              limit
 ============ ========================================== ================================= ==============
-flat-clocks  core_clk insertion and skew over both      685.3 ps, 224.3 ps at SS          595 ps, 100 ps
+flat-clocks  core_clk insertion and skew over both      684.3 ps, 221.5 ps at SS          595 ps, 100 ps
              levels
-flat-timing  paths across the partition pins, flat      setup -30.0 ps, hold -18.3 ps at  0
-                                                        SS; hold -10.5 ps at FF
-clocks       port skew of u_merge/m_axis_tdata[4] and   59.6 ps at SS, 52.5 ps at TT      50 ps
-             [25], behind a clock slew buffer
 mutants      dps_lane's mutants (lane-route-4)          25 of 30 caught                   26
 ============ ========================================== ================================= ==============
 
-Sign-off at the top passes setup (+10.1 ps at SS), hold (+3.8 ps at TT),
-slew, crossings, drc and lvs, timing each lane by its timing view. Flat timing
-of the same database misses on paths that cross the partition pins, so a chip
-that times the slice flat must allow for them until they are closed.
+Sign-off at the top passes every check but levels (the lane's mutant row),
+timing each lane by its timing view: setup +0.2 ps at SS, hold +10.8 ps at
+FF, port skew 42.9 ps. Flat timing of the same database passes in both modes
+at SS and FF (setup +3.8 ps, hold +5.6 ps).
 
-The lane's timing view (dps_lane_SS.lib and the other corners) reads these
-paths better than the lane does. Each input has one setup and one hold
-value, which hold for a zero input transition, each output has one late
-arc, and the view carries none of the lane's derates. A parent that times
-the lane by its view should keep the slew at the lane's inputs low and allow
-about 25 ps of hold on registers that capture from the lane's outputs
-(runs/top-route-8.rst).
+The lane's timing view (dps_lane_SS.lib and the other corners) reads the
+paths across its pins better than the lane does. Each input has one setup
+and one hold value, which hold for a zero input transition, each output has
+one late arc, and the view carries none of the lane's derates. On
+top-route-7 the view read setup at u_lane7/seq_sol 73 ps better than flat
+timing, where the top's wire reached the pin with 157 ps of slew, and hold at
+u_merge/data_in[203] 24 ps better. A parent that times the lane by its view
+should keep the slew at the lane's inputs low, allow about 25 ps of hold on
+registers that capture from the lane's outputs, and check the boundary flat
+(runs/top-route-8.rst). This slice does the last in its flow: the stage
+5_6_flat_eco times the routed top flat with the lanes' netlists and
+parasitics, and repairs at the top's side of the pins every path across them
+under 10 ps of setup or 5 ps of hold slack (runs/top-route-9.rst).
 ``make signoff`` from a clean checkout of release 1.0 (commit e886a72)
-rebuilt these figures (runs/make-signoff-2.rst).
+rebuilt the figures of top-route-7 (runs/make-signoff-2.rst); top-route-9 has
+not been rebuilt from a clean checkout.

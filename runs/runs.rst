@@ -34,6 +34,7 @@ top-route-5    horcajo_dps    sign-off (FAIL)  +8.6      0        +3.6      0   
 top-route-6    horcajo_dps    sign-off (FAIL)  +1.6      0        -2.1      0          0 s.  71,320 um2 with macros
 top-route-7    horcajo_dps    sign-off (OPEN)  +10.1     0        +3.8      0          0 s.  71,336 um2 with macros
 top-route-8    horcajo_dps    routed (FAIL)    -127.0    -1,594   +12.4     0          0     71,635 um2 with macros
+top-route-9    horcajo_dps    sign-off (OPEN)  +0.2      0        +10.8     0          0 s.  71,338 um2 with macros
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -62,3 +63,4 @@ Records:
 - make-signoff-1.rst: make signoff from a clean checkout of 5baa242, which rebuilt lane-route-4 and top-route-6 figure for figure
 - top-route-8.rst: why the lane's timing view reads the partition pins better than flat timing, and a rebuild with the fixes that missed setup, not adopted
 - make-signoff-2.rst: make signoff from a clean checkout of e886a72 (release 1.0), which rebuilt lane-route-4 and top-route-7 figure for figure
+- top-route-9.rst: a last repair round against flat timing at the partition pins, and the clock slew fix that splits a leaf buffer; flat timing passes

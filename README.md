@@ -9,22 +9,24 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 (the lane partition, placed eight times) and horcajo_dps (the top, with eight
 256x128 banks and a 64x256 coefficient table).
 
-![horcajo_dps routed, M5 to M7, run top-route-7](runs/horcajo_dps_route.png)
+![horcajo_dps routed, M5 to M7, run top-route-9](runs/horcajo_dps_route.png)
 
 The design is not signed off. Both levels are routed to GDS with no router
 violation and have had a full sign-off run in both modes and at three corners
-(runs/lane-route-4.rst, runs/top-route-7.rst). dps_lane is open on its mutant
-bar alone. horcajo_dps passes setup, hold, slew, drc and lvs, and is open on
-the port skew of two stream registers (59.6 ps against 50) and on the lane's
-open mutant row, each listed with its figure in signoff/pending. The largest
-miss is the core clock across the levels: flat, its insertion is 685 ps and
-its skew 224 ps against 595 ps and 100 ps, after three layouts that each
-removed one cause, and flat timing misses setup by 30 ps and hold by 18 ps
-on paths across the partition pins.
+(runs/lane-route-4.rst, runs/top-route-9.rst). dps_lane is open on its mutant
+bar alone. horcajo_dps passes every check but levels, which is open on the
+lane's mutant row; its setup margin at SS is +0.2 ps. Flat timing across
+both levels passes in both modes at SS and FF since top-route-9, whose last
+stage repairs the top against flat timing at the partition pins. The largest
+miss is the core clock across the levels: flat, its insertion is 684 ps and
+its skew 222 ps against 595 ps and 100 ps, after three layouts that each
+removed one cause. Each open item is listed with its figure in
+signoff/pending.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
-rebuilt every figure in the table below with `make signoff`
-(runs/make-signoff-2.rst).
+rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
+(runs/make-signoff-2.rst). The top figures below are from top-route-9, which
+came later and has not been rebuilt from a clean checkout.
 
 RTL freeze: the RTL is frozen at commit 50f905d, with the top's scan chain
 connections of 3ae62c7 (the partitions' chain ports connected in the RTL, for
@@ -35,8 +37,8 @@ from a report, a review or a failing test, written in its commit.
 
 Figures are at SS with the 5% derate unless a corner is named, from sign-off
 runs on extracted parasitics. Lane figures are from lane-route-4 (commit
-6c04ad1). Top figures are from top-route-7 (commit 700fea6, RTL of 3ae62c7) on
-that lane. Paths through the SRAMs rest on their typical-only views and are
+6c04ad1). Top figures are from top-route-9 (commits 56f78f2 and 25c36ca, RTL
+of 3ae62c7) on that lane, or from top-route-7 where that run is named. Paths through the SRAMs rest on their typical-only views and are
 estimates.
 
 | target | specification | measured | run |
@@ -44,32 +46,32 @@ estimates.
 | core_clk setup, dps_lane | WNS >= 0 at 1.0 GHz | +31.3 ps (SS), +154 ps (FF) | lane-route-4 |
 | hold, dps_lane, func | >= 0 at every corner | +31.1 ps (SS), +7.2 ps (FF) | lane-route-4 |
 | hold, dps_lane, shift | >= 0 | +17.5 ps (SS), +7.2 ps (FF) | lane-route-4 |
-| core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | +10.1 ps (SS), +182 ps (FF); flat -30.0 ps (SS, 4 endpoints, open) | top-route-7, flat-timing |
-| hold, horcajo_dps, func | >= 0 at every corner | +5.8 ps (SS), +3.8 ps (TT), +5.9 ps (FF); flat -18.3 ps (SS) and -6.7 ps (FF), open | top-route-7, flat-timing |
-| hold, horcajo_dps, shift | >= 0 | +5.8 ps (SS), +5.9 ps (FF); flat -18.3 ps (SS) and -10.5 ps (FF), open | top-route-7, flat-timing |
-| core_clk insertion across levels | under 595 ps | 685.3 ps (open, a lockup latch); partitions' registers 569.6 to 620.5 ps, SRAMs 596.9 ps | flat-clocks on top-route-7 |
-| core_clk skew across levels | under 100 ps | 224.3 ps (open; 320.8 ps in top-route-6) | flat-clocks on top-route-7 |
-| rx_clk insertion and skew | under 350 ps, under 80 ps | 145.6 to 147.6 ps, 24.9 to 25.1 ps in every lane | flat-clocks on top-route-7 |
-| Gray buses | delay under 800 ps, skew under 150 ps | 127.4 ps and 40.5 ps at worst (SS); 66.1 and 20.4 ps (FF) | doc/gray_buses.rst, top-route-7 |
-| static IR drop | 3% per rail, 1.0% in the lane | lane 0.38% VSS, 0.33% VDD; top 1.92% VDD and 1.62% VSS from its 27 bumps (limit 2%); 2.25% for both levels (VDD) | lane-route-4, top-route-7 |
-| router violations, DRC, LVS | none | lane 0, 0, pass; top 0, 0 in the 265 of 1,323 windows that the deck ran, pass | lane-route-4, top-route-7 |
+| core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | +0.2 ps (SS), +172 ps (FF); flat +3.8 ps (SS) | top-route-9, flat-timing |
+| hold, horcajo_dps, func | >= 0 at every corner | +29.2 ps (SS), +19.8 ps (TT), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
+| hold, horcajo_dps, shift | >= 0 | +29.2 ps (SS), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
+| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps | flat-clocks on top-route-9 |
+| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6) | flat-clocks on top-route-9 |
+| rx_clk insertion and skew | under 350 ps, under 80 ps | 145.6 to 147.6 ps, 24.9 to 25.1 ps in every lane | flat-clocks on top-route-9 |
+| Gray buses | delay under 800 ps, skew under 150 ps | 127.4 ps and 40.5 ps at worst (SS); 66.1 and 20.4 ps (FF) | doc/gray_buses.rst, top-route-9 |
+| static IR drop | 3% per rail, 1.0% in the lane | lane 0.38% VSS, 0.33% VDD; top 1.92% from its 27 bumps (limit 2%; 1.62% VSS in top-route-7); 2.25% for both levels (VDD) | lane-route-4, top-route-9 |
+| router violations, DRC, LVS | none | lane 0, 0, pass; top 0, 0 in the 265 of 1,323 windows that the deck ran, pass | lane-route-4, top-route-9 |
 | cells per partition | about 21,000 | 25,225 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-4 |
 | cells of the top | about 10,000 | 8,217 own cells, buffers and ties aside | top-route-6 |
 | partition utilization | 58% | 59% placed, 63% routed with 928 hold buffers (lane-route-3: 70% with 5,637) | lane-route-4 |
 | outline | about 3:1 | 625.1 x 208.7 um, 3.00:1, 130,465 um2 (goal 131,000) | top-route-7 |
 | gaps next to partitions | under 12 um | 10 um (floorplan check passed) | top-place-1 |
-| SLVT share | under 28% | 2.90% of 229,077 cells over both levels, 1.44% of the top's own | slvt-share on top-route-7 |
-| solve throughput | one pixel per 8-cycle slot | solve_cycles 2047 | top-route-7 bench |
-| lane skew | 12 words, +/-300 ppm, nothing lost | lane_skew_words 12, lane_words_lost 0; 4 frames of 2,048 subframes, 16,777,216 words, none lost | top-route-7 bench, skew-long-1 |
-| coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | top-route-7 bench |
-| gate simulation | every run, four starts | 24 of 24 at each level | lane-route-4, top-route-7 |
-| mutants, horcajo_dps | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top-route-7 |
+| SLVT share | under 28% | 2.90% of 229,108 cells over both levels, 1.44% of the top's own | slvt-share on top-route-9 |
+| solve throughput | one pixel per 8-cycle slot | solve_cycles 2047 | top-route-9 bench |
+| lane skew | 12 words, +/-300 ppm, nothing lost | lane_skew_words 12, lane_words_lost 0; 4 frames of 2,048 subframes, 16,777,216 words, none lost | top-route-9 bench, skew-long-1 |
+| coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | top-route-9 bench |
+| gate simulation | every run, four starts | 24 of 24 at each level | lane-route-4, top-route-9 |
+| mutants, horcajo_dps | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top-route-9 |
 | mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | lane-route-4 |
-| coverage | 90% of lines and branches | 96.3% and 95.1% at the top, passed at the lane | lane-route-4, top-route-7 |
-| power | reported | lane 7.57 mW, top 112.3 mW on the workload at TT | lane-route-4, top-route-7 |
-| scan chains shift | every chain | lane 4 of 4, top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane on lane-route-4, scan-shift-top on top-route-7 |
-| no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane on lane-route-4, four-state-top on top-route-7 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 22 files, each loaded at SS and FF (views-load passed) | views/MANIFEST.rst, top-route-7 |
+| coverage | 90% of lines and branches | 96.3% and 95.1% at the top, passed at the lane | lane-route-4, top-route-9 |
+| power | reported | lane 7.57 mW, top 112.3 mW on the workload at TT | lane-route-4, top-route-9 |
+| scan chains shift | every chain | lane 4 of 4, top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane on lane-route-4, scan-shift-top on top-route-9 |
+| no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane on lane-route-4, four-state-top on top-route-9 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 22 files, each loaded at SS and FF (views-load passed) | views/MANIFEST.rst, top-route-9 |
 
 ## Closed and open
 
@@ -79,7 +81,8 @@ models of the lane ordering rules, the Python reference model, the full RTL of
 both levels, the top-level testbench (twelve runs) with a lane-level bench and
 the long skew bench, constraints for both modes, the flow from synthesis to
 GDS at both levels with the top's own clock trunk, shift-mode hold repair and
-a scripted ECO on the routed top (5_3_eco, 5_4_eco_route, 5_5_eco_final), the bump feed
+a scripted ECO on the routed top (5_3_eco, 5_4_eco_route, 5_5_eco_final) and a
+last round against flat timing at the partition pins (5_6_flat_eco), the bump feed
 points (make bump-sources), the hand-off views with their manifest, the Gray
 bus report (doc/gray_buses.rst), and the own checks: scan shift and
 four-state simulation, Gray bus report, flat timing, flat clocks and SLVT
@@ -87,26 +90,21 @@ share, each seen to fail on a bad input and each run on the routed levels.
 
 Open (signoff/pending lists the sign-off items with their figures):
 
-- the core clock across the levels (685 ps, 224 ps in top-route-7): its
+- the core clock across the levels (684 ps, 222 ps in top-route-9): its
   lockup latches are late on their falling edge, lanes 3 to 5 are late where
   two far taps stand 50 um from the trunk and stretch its nets, and the taps were
   balanced on global-route wires and sit 40 ps after the lanes; three layouts
   have missed this target, so it stays listed (top-route-6 had the lower
-  insertion, 672 ps, and top-route-7 the lower skew)
-- flat timing across the partition pins (setup -30.0 ps, hold -18.3 ps at
-  SS), where the top's sign-off with the lane's timing view passes. The
-  view is the cause: its input setup values hold for a zero input transition
-  while the top delivers up to 294 ps, and its output arcs are late arcs
-  without derates. A rebuild with setup values at a 100 ps budget and the
-  gaps as repair margins (top-route-8) routed with setup at -127 ps, through
-  delay cells that the ECO's wire repair took as buffers, and was not
-  adopted (runs/top-route-8.rst)
-- port skew of two stream registers (59.6 ps against 50), behind a clock slew
-  buffer of the ECO
+  insertion, 672 ps)
 - the lane's mutant shortfall of one, with the survivors' reasons
+- the lane's timing view still reads the partition pins better than flat
+  timing (one setup value at zero input transition, one arc for each output,
+  no derates: runs/top-route-8.rst). Flat timing passes because the top's last
+  stage repairs against flat timing; the earlier stages do not see these
+  paths
 - `make signoff` from a clean checkout of e886a72 (make-signoff-2) rebuilt
-  every figure of lane-route-4 and top-route-7. It has not been run at later
-  commits, which change only documents
+  every figure of lane-route-4 and top-route-7. It has not been run at a later
+  commit, so top-route-9 has not been rebuilt from a clean checkout
 
 ## Building and testing
 
@@ -122,7 +120,7 @@ lane (an estimate, because CI stops at placement), and top synthesis with
 | `make lane-place`, `make top-place` | synthesis and the own stages through detailed placement, into build/ |
 | `make lane-check`, `make top-check` | floorplan and scan check of a placed level |
 | `make lane-cts`, `make top-cts` | the clock trees (the top's own trunk) with setup and hold repair at SS and FF |
-| `make lane-final`, `make top-final` | global and detailed routing, at the top the ECO on the routed database, extraction and GDS |
+| `make lane-final`, `make top-final` | global and detailed routing, at the top the ECO on the routed database and the repair round on flat timing at the partition pins, extraction and GDS |
 | `make lane-abstract`, `make views` | the lane's LEF and Liberty for each corner; every hand-off view of both levels |
 | `make bump-sources` | the bumps' feed points for the top's sign-off, from the routed top |
 | `make scan-shift-lane`, `make scan-shift-top`, `make four-state-lane`, `make four-state-top` | own simulations on the routed netlists (the top's scan shift takes about 30 minutes) |
