@@ -540,6 +540,5 @@ registers that capture from the lane's outputs, and check the boundary flat
 5_6_flat_eco times the routed top flat with the lanes' netlists and
 parasitics, and repairs at the top's side of the pins every path across them
 under 10 ps of setup or 5 ps of hold slack (runs/top-route-9.rst).
-``make signoff`` from a clean checkout of release 1.0 (commit e886a72)
-rebuilt the figures of top-route-7 (runs/make-signoff-2.rst); top-route-9 has
-not been rebuilt from a clean checkout.
+``make signoff`` from a clean checkout of commit eb3380b rebuilt the figures
+of top-route-9, the last stage's repairs among them (runs/make-signoff-3.rst).

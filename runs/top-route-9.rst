@@ -162,7 +162,8 @@ Not done
 --------
 
 - ``make signoff`` from a clean checkout at this commit (the last, of release
-  1.0, took 5 h 28 min).
+  1.0, took 5 h 28 min). Run later at eb3380b, with the same figures:
+  runs/make-signoff-3.rst.
 - The lane's timing view still reads the partition pins better than flat
   timing (runs/top-route-8.rst); the flat round repairs the top against flat
   timing instead. A view with setup values over input transition and with

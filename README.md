@@ -25,8 +25,9 @@ signoff/pending.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
 rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
-(runs/make-signoff-2.rst). The top figures below are from top-route-9, which
-came later and has not been rebuilt from a clean checkout.
+(runs/make-signoff-2.rst). The top figures below are from top-route-9, and a
+clean checkout of eb3380b rebuilt every one of them, with those of
+lane-route-4, in `make signoff` (runs/make-signoff-3.rst).
 
 RTL freeze: the RTL is frozen at commit 50f905d, with the top's scan chain
 connections of 3ae62c7 (the partitions' chain ports connected in the RTL, for
@@ -102,9 +103,6 @@ Open (signoff/pending lists the sign-off items with their figures):
   no derates: runs/top-route-8.rst). Flat timing passes because the top's last
   stage repairs against flat timing; the earlier stages do not see these
   paths
-- `make signoff` from a clean checkout of e886a72 (make-signoff-2) rebuilt
-  every figure of lane-route-4 and top-route-7. It has not been run at a later
-  commit, so top-route-9 has not been rebuilt from a clean checkout
 
 ## Building and testing
 
