@@ -355,61 +355,78 @@ core_clk
 
 core_clk enters at the northeast corner but its heaviest loads are the eight
 partitions along the south edge. The trunk runs from the clock mux to the
-centre of the band (about 377 um Manhattan), then as a balanced binary tree
-(centre, quarters, eighths) to the eight partition clock pins (252 um from the
-centre to lane 0 or lane 7). We budget 680 um from the port to the farthest
-partition pin to allow for detours around the table and the merge.
+centre of the band (about 390 um Manhattan), then as a balanced binary tree
+(centre, quarters, eighths) to the eight partition clock pins (about 280 um
+from the centre to lane 0 or lane 7). Every driver of the trunk and the tree
+is an SLVT inverter (INVx13), and every path from the mux to a partition pin
+passes an even number of them, so that the rising and falling edges arrive
+together. A buffer passes its falling edge more slowly, and the falling edge
+matters at the lockup latches, which open on it.
 
-Every other core_clk sink (top registers, the table, each bank) is fed from a
-tap at or after the centre. Any two registers then share at least the path
-from the port to the centre, and the derate acts only on the branches. Each
-bank is balanced to its partition's register arrival, not to the partition
-pin, because the lane's registers launch its write data and capture its read
-data. The top's registers are balanced to the same arrival.
+Each eighth net drives four inverters of the same kind: one beside each of its
+two partition pins, and one region driver in the band beside each pin. Every
+other core_clk sink joins the region of the nearest partition pin. A region
+has a tap at the centroid of its sinks, fed from its region driver through a
+chain of inverter pairs, and a small tree of its own under the tap. Each SRAM
+hangs on the region driver of the nearest pin through a band buffer and a
+chain of inverter pairs. Every chain is set so that its sinks arrive with the
+partitions' registers, which launch and capture across the partition pins
+and the banks. The pins' arrival plus the lane's own mean insertion
+(clock_insertion.tcl from the lane's run) gives that arrival. The chains are
+set on placement estimates in the tree stage, again on global-route wires,
+and a last time on extracted wires in the first ECO round after routing.
 
-Budgets at SS with the 5% derate:
+Budget
+^^^^^^
 
-- Trunk to the partition pin at most 300 ps. LVT repeaters cost about 0.38
-  ps/um at SS, so 680 x 0.38 x 1.05 = 271 ps, plus about 25 ps for the port
-  buffer and the clock mux. RVT at 0.46 ps/um gives 328 ps for the wire alone,
-  so the trunk uses SLVT BUFx16f on M6 and M7 with double spacing. The
-  layers' width tables allow 32 nm and then 160 nm, so the trunk keeps the
-  minimum width.
-- Partition tree at most 200 ps, so insertion is at most 500 ps, under the
-  specification's 595 ps.
-- Skew of 60 ps nominal (trunk 25, partition 25, top local 10). The unshared
-  branch of two registers is about 330 ps (centre to the partition pin about
-  130 ps, partition tree 200 ps). The derate adds 5% on each side, 2 x 0.05 x
-  330 = 33 ps, so we allow about 35 ps. 60 + 35 = 95 ps, under the
-  specification's 100 ps.
+The budget below splits 595 ps of insertion and 100 ps of skew by stage at
+SS with the 5% derate. The left column is top-route-9 as rebuilt by
+make-signoff-3, read flat on its sign-off netlists and parasitics: late
+arrival at the output of each stage, and the spread over the sinks of the
+stage.
+
+============================== ====================== =============== ==================
+stage                          top-route-9            budget          spread budget
+============================== ====================== =============== ==================
+port, port buffer, clock mux   56.2 ps                55 ps           \-
+and first trunk driver
+trunk to the band centre       131.3 ps               130 ps          \-
+centre to the partition pins   156.7 to 198.7 ps      110 ps          10 ps
+(quarter, eighth, pin driver)  (42.0 ps spread)
+partition's own tree, pin to   169.5 to 200.1 ps,     as built        30.6 ps
+registers (lane-route-4)       mean 182.0 ps
+top registers                  550.7 to 622.9 ps      lanes' mean     +/-10 ps
+                               (one tree, 72.2 ps)
+SRAM clock pins                547.8 to 597.9 ps      lanes' mean     +/-10 ps
+falling edge after the rising  +34 ps at the pins,    \-              10 ps
+edge                           +64 ps after the
+                               delay chains
+============================== ====================== =============== ==================
+
+Insertion is then 55 + 130 + 110 + 200 = 495 ps at the latest partition
+register, and the top's sinks and the SRAMs land inside the partitions'
+span. The margin to 595 ps covers the extraction's difference from the
+estimates that set the chains.
+
+The pair that sets the skew is a late sink in one half of the tree and an
+early one in the other, whose paths part at the centre. In top-route-9 it was
+scan_lockup_4 (684.3 ps late, on its falling edge) against a register of
+lane 1 (443.3 ps early): 241.0 ps of spread, less 19.5 ps of common path
+credit up to the last trunk buffer ahead of the centre. For the budget, the nominal spread is
+the partition's own 30.6 ps, 10 ps between the pins and 10 ps for the top's
+sinks and latches beyond the partitions' span, about 51 ps. The derate acts
+on the unshared paths, about 110 + 190 = 300 ps on each side of the pair
+after the centre, so 0.05 x (300 + 300) = 30 ps after the common path
+credit. 51 + 30 = 81 ps leaves 19 ps to the 100 ps limit.
+
+So the stage that must shrink is the tree from the centre to the pins, from
+157 to 199 ps to about 110 ps, with its spread from 42 ps to 10 ps, and with
+it the spread of the top's own sinks, from 72 ps to the partitions' span.
+The partition's tree stays as it is: its 30.6 ps spread fits, and a shorter
+tree would take only 1 ps of derate off the skew for each 10 ps it saves.
 
 Our own flat clock script checks these figures over top and partition
 registers, because the sign-off command counts only the top's own registers.
-
-Measured on routed wires (top-route-7 on lane-route-4, SS with the derate):
-
-================================== ============ ======================
-share                              budget       measured
-================================== ============ ======================
-port to partition clock pin        300 ps       302 to 334 ps early
-                                                (lanes 2 and 3)
-partition pin to its registers     200 ps       188.3 ps mean
-                                                (lane-route-4)
-partition registers, late          500 ps       569.6 to 620.5 ps
-SRAM clock pins, late              500 ps       596.9 ps
-top registers, early to late       \-           474.3 to 685.3 ps
-skew across both levels            95 ps        224.3 ps
-================================== ============ ======================
-
-The trunk now keeps its share where it stays on M6, as the branch to lane 2
-does (302 ps at the pin). Two far taps stand about 50 um from their eighth
-buffers and stretch those nets, one of them on M2 and M3, and lane 3's pin
-comes 32 ps after lane 2's. Lanes 4 and 5 come 17 ps after lane 2. The top's own sinks hang on the
-centre tap or, beyond 100 um from the centre, on taps of the trunk's eighths,
-and the lockup latches are on those taps. The taps were balanced on
-global-route wires and land about 40 ps after the lanes' registers, and the
-latest sinks are lockup latches, whose falling edge passes every buffer of
-the trunk more slowly than the rising one (runs/top-route-7.rst).
 
 rx_clkN
 ~~~~~~~

@@ -33,26 +33,9 @@ report_state BEFORE
 # through it, and stops with a floating-point exception without it.
 detailed_placement
 
-# CLOCK BALANCE
-# The tree was balanced on placement estimates. Here the far, local and AHB
-# taps are moved to the partitions' registers on routed wires, their delay
-# buffers going or coming in either direction.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
-}
-set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
-foreach inst [$block getInsts] {
-    set tap [$inst getName]
-    if {![regexp {^clock_far_tap_[0-9]+$} $tap]} continue
-    set count [balance_chain $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance $delay_buffer]
-    puts [format "BALANCE %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d delay buffers" \
-        $tap [tree_mean_arrival $tap] $target $count]
-}
-set count [balance_chain clock_local_tap/A clock_local_delay_ {mean_clock_arrival core_clk slow} $target $balance_tolerance $delay_buffer]
-puts [format "BALANCE partition registers %.1f ps, top registers %.1f ps, local tap %+d delay buffers" \
-    $target [mean_clock_arrival core_clk slow] $count]
-
+# AHB BALANCE
+# The AHB tap goes first, while the parasitics are still those of the global
+# route: the pairs below are made in the database directly.
 proc insertion_from {clock mux_pin} {
     return [expr {[mean_clock_arrival $clock slow] - [pin_arrival $mux_pin $clock]}]
 }
@@ -63,7 +46,36 @@ set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list insertion_from h
 puts [format "BALANCE from the muxes: core registers %.1f ps, AHB registers %.1f ps, AHB tap %+d delay buffers" \
     $target [insertion_from hclk $ahb_mux] $count]
 
-# The table and the banks keep the chains of the tree stage.
+# CLOCK BALANCE
+# The tree was balanced on placement estimates. Here each region tap and each
+# SRAM is moved to the partitions' registers on routed wires, its inverter
+# pairs going or coming in either direction.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
+}
+set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
+foreach inst [$block getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^clock_tap_[0-9]+$} $tap]} continue
+    set count [balance_pairs $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance]
+    puts [format "BALANCE %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
+        $tap [tree_mean_arrival $tap] $target $count]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
+    set name [string map {/ _} [$inst getName]]
+    set pin [$inst getName]/clk
+    set count [balance_pairs $pin clock_${name}_delay_ [list pin_arrival $pin] $target $balance_tolerance]
+    puts [format "BALANCE %s clocked at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
+        [$inst getName] [pin_arrival $pin] $target $count]
+}
+
+# The new pairs get their guides before the repairs read the wires.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # SLEW AND HOLD
 # The test mode input is freed while wires are repaired, as in the flow.

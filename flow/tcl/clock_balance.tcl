@@ -88,3 +88,109 @@ proc balance_chain {load_pin prefix measure target tolerance buffer {limit 40}} 
     return $change
 }
 set ::balance_serial 0
+
+# INVERTER PAIRS
+# A chain of inverter pairs delays both edges alike, where a chain of buffers
+# passed the falling edge 5 ps a stage later (top-route-9). The pairs are put
+# in ahead of load_pin, and the last pair's sizes are then tried in turn for
+# the arrival nearest the target.
+set pair_cell INVx2_ASAP7_75t_L
+set pair_trims {
+    {INVx4_ASAP7_75t_L INVx4_ASAP7_75t_L} {INVx3_ASAP7_75t_L INVx3_ASAP7_75t_L}
+    {INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L} {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L}
+    {INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+}
+
+proc load_iterm {load_pin} {
+    set inst [[ord::get_db_block] findInst [file dirname $load_pin]]
+    return [$inst findITerm [file tail $load_pin]]
+}
+
+proc add_pair {load_pin prefix} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set iterm [load_iterm $load_pin]
+    set input [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set name ${prefix}[incr ::balance_serial]
+    set first [odb::dbInst_create $block [$db findMaster $::pair_cell] ${name}_a]
+    set second [odb::dbInst_create $block [$db findMaster $::pair_cell] ${name}_b]
+    set middle [odb::dbNet_create $block ${name}_mid]
+    set output [odb::dbNet_create $block ${name}_out]
+    $middle setSigType CLOCK
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$first findITerm A] connect $input
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $output
+    $iterm connect $output
+    foreach inst [list $first $second] {
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The last pair ahead of load_pin, as {first second}, or {} if its driver is
+# not one of the chain's own pairs.
+proc last_pair {load_pin prefix} {
+    set second_iterm ""
+    foreach iterm [[[load_iterm $load_pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set second_iterm $iterm }
+    }
+    if {$second_iterm eq ""} { return {} }
+    set second [$second_iterm getInst]
+    if {![string match ${prefix}*_b [$second getName]]} { return {} }
+    foreach iterm [[[$second findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [list [$iterm getInst] $second] }
+    }
+    return {}
+}
+
+proc remove_pair {load_pin prefix} {
+    set block [ord::get_db_block]
+    set pair [last_pair $load_pin $prefix]
+    if {![llength $pair]} { return 0 }
+    lassign $pair first second
+    set input [[$first findITerm A] getNet]
+    set middle [[$first findITerm Y] getNet]
+    set output [[$second findITerm Y] getNet]
+    set iterm [load_iterm $load_pin]
+    $iterm disconnect
+    odb::dbInst_destroy $first
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $output
+    $iterm connect $input
+    return 1
+}
+
+# Adds or removes pairs until the arrival that the script measure gives is
+# within the tolerance of target, then sizes the last pair. Returns the change
+# in pairs.
+proc balance_pairs {load_pin prefix measure target tolerance {limit 30}} {
+    set change 0
+    for {set step 0} {$step < $limit} {incr step} {
+        set arrival [uplevel #0 $measure]
+        if {$arrival < $target - $tolerance} {
+            add_pair $load_pin $prefix
+            incr change
+        } elseif {$arrival > $target + $tolerance} {
+            if {![remove_pair $load_pin $prefix]} break
+            incr change -1
+        } else {
+            break
+        }
+    }
+    set pair [last_pair $load_pin $prefix]
+    if {[llength $pair]} {
+        set best ""
+        foreach trim $::pair_trims {
+            foreach inst $pair cell $trim { $inst swapMaster [[ord::get_db] findMaster $cell] }
+            set error [expr {abs([uplevel #0 $measure] - $target)}]
+            if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $trim] }
+        }
+        foreach inst $pair cell [lindex $best 1] { $inst swapMaster [[ord::get_db] findMaster $cell] }
+    }
+    return $change
+}

@@ -6,6 +6,7 @@ source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
 source $::env(PROJECT_DIR)/flow/tcl/clock_balance.tcl
+source $::env(PARTITION_INSERTION)
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -42,6 +43,30 @@ legalize_changed $block $before setup
 # CLOCK SLEW
 set clock_slew_limit 60               ;# ps at SS, where sign-off allows 60 at TT
 fix_clock_slew $block $clock_slew_limit $local_buffer clock_slew_
+
+# CLOCK BALANCE
+# Each region tap and each SRAM is balanced once more to the partitions'
+# registers, now on extracted wires. On global-route wires the taps of
+# top-route-8 were set 92 ps later than extraction then read.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
+}
+set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
+foreach inst [$block getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^clock_tap_[0-9]+$} $tap]} continue
+    set count [balance_pairs $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance]
+    puts [format "ECO %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
+        $tap [tree_mean_arrival $tap] $target $count]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
+    set pin [$inst getName]/clk
+    set count [balance_pairs $pin clock_[string map {/ _} [$inst getName]]_delay_ [list pin_arrival $pin] $target $balance_tolerance]
+    puts [format "ECO %s clocked at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
+        [$inst getName] [pin_arrival $pin] $target $count]
+}
 
 # REPAIRS
 # The test mode input is freed while wires are repaired, as in the flow, and
