@@ -63,11 +63,21 @@ LANE_VIEW_STAGE = lane-place
 LANE_VIEW_ENV = INPUT=3_place.odb SPEF=
 LANE_VIEW_INPUTS = $(LANE)/3_place.odb
 endif
+# The view's checks and output arcs are tables over these transitions (ps).
+# The top's tree delivers 18 to 34 ps at the lane's clock pins, and its wires
+# up to 289 ps at the data pins (top-route-9). They are set here and not in
+# the lane's settings, which every lane stage reads.
+VIEW_GRID = VIEW_CLOCK_TRANSITIONS='0 25 50' VIEW_DATA_TRANSITIONS='0 25 50 75 100 125 150 200 250 300 400'
 lane-abstract: $(LANE_VIEW_STAGE)
 	@for corner in SS TT FF; do \
-	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,$(LANE_VIEW_ENV) CORNER=$$corner SDC=$(LANE_SDC))" \
-	        $(LANE_VIEW_INPUTS) $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl || exit 1; \
+	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,$(LANE_VIEW_ENV) $(VIEW_GRID) CORNER=$$corner SDC=$(LANE_SDC))" \
+	        $(LANE_VIEW_INPUTS) $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl $(FLOW_DIR)/view_tables.py || exit 1; \
 	done
+
+# The view's generator must fail on damaged tables and models.
+.PHONY: lane-abstract-bad
+lane-abstract-bad: lane-abstract
+	sh $(PROJECT_DIR)/tests/faults/view_tables_bad.sh $(LANE) $(BUILD_DIR)/checks/bad/view_tables
 
 lane-check: lane-place
 	cd $(LANE) && LEVEL=dps_lane DB=3_place.odb openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
