@@ -10,7 +10,10 @@ read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# The hold buffers are barred with the other xp cells, and freed for hold
+# repair alone: freed during wire repair, HB1xp67 was taken as a wire buffer
+# (top-route-8).
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 file mkdir reports
 set block [ord::get_db_block]
 
@@ -53,7 +56,9 @@ repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 report_state AFTER
 

@@ -15,7 +15,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $::env(DONT_USE)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# The hold buffers are barred with the other xp cells, and freed for hold
+# repair alone: freed during wire repair, HB1xp67 was taken as a wire buffer
+# (top-route-8).
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 file mkdir reports
 set block [ord::get_db_block]
 
@@ -67,7 +70,9 @@ foreach inst [$block getInsts] {
 if {![llength $bank_clocks]} { error "ECO FINAL no $bank_macro instance" }
 set_clock_uncertainty -hold [expr {10 + $bank_hold_extra}] [get_pins $bank_clocks]
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 report_state AFTER
 legalize_changed $block $before final

@@ -11,7 +11,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $::env(DONT_USE)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# The hold buffers are barred with the other xp cells, and freed for hold
+# repair alone: freed during wire repair, HB1xp67 was taken as a wire buffer
+# (top-route-8).
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 file mkdir reports
 set block [ord::get_db_block]
 
@@ -29,7 +32,9 @@ report_worst_slack -min
 # Global routing runs again in full once the new cells are placed, since an
 # incremental round kept the other nets' routes and ended congested.
 set before [placement_state $block]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 legalize_changed $block $before shift
 global_route -congestion_iterations 50 -congestion_report_file reports/congestion_eco_shift.rpt -verbose
 estimate_parasitics -global_routing

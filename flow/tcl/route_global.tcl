@@ -10,9 +10,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $::env(DONT_USE)
-# The hold buffers are barred with the other xp cells at synthesis, and freed
-# here so that hold repair needs fewer cells.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# The hold buffers are barred with the other xp cells, and freed for hold
+# repair alone: freed during wire repair, HB1xp67 was taken as a wire buffer
+# (top-route-8).
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 file mkdir reports
 
 # GLOBAL ROUTE
@@ -36,7 +37,9 @@ repair_wires congestion_repair_design
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt
@@ -45,7 +48,9 @@ global_route -end_incremental -congestion_report_file reports/congestion_repair_
 # top), so wires are repaired once more, and hold after them.
 repair_wires congestion_repair_design_2
 estimate_parasitics -global_routing
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing_2.rpt
