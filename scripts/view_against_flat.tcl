@@ -1,7 +1,8 @@
 # Slack at every partition pin of the top, read either through the lane's
 # timing view (VIEW_LIB set) or flat, with every lane's netlist and
 # parasitics under its instance (VIEW_LIB empty). Writes one line a pin to
-# OUT: pin, direction, setup slack, hold slack, slew at the pin (view only).
+# OUT: pin, direction, setup slack, hold slack, slew at the pin and whether
+# a top input port reaches it (the last two through the view only).
 #
 # Environment: the inputs of sta_design.tcl, VIEW_LIB and OUT.
 set view_lib [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : ""}]
@@ -74,6 +75,24 @@ proc outer_loads {pin lane} {
     return $loads
 }
 
+# A lane input fed by a top input port through buffers alone. The port's
+# budget counts from the mean register arrival, which flat timing takes over
+# the lanes' registers too, so it differs from the view's by the shift in
+# that mean.
+proc fed_by_port {pin} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} { return 0 }
+        if {[llength [get_ports -quiet -of_objects $net -filter "direction == input"]]} { return 1 }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return 0 }
+        set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] != 1} { return 0 }
+        set pin $inputs
+    }
+    return 0
+}
+
 # PINS
 set out [open $::env(OUT) w]
 set count 0
@@ -87,13 +106,15 @@ foreach lane [lsort $lanes] {
             set setup [get_property $pin slack_max]
             set hold [get_property $pin slack_min]
             set slew [get_property $pin slew_max]
+            set from_port [expr {$direction eq "input" ? [fed_by_port $pin] : 0}]
         } else {
             set loads [expr {$direction eq "input" ? [inner_loads $pin] : [outer_loads $pin $lane]}]
             set setup [worst $loads slack_max]
             set hold [worst $loads slack_min]
             set slew -
+            set from_port -
         }
-        puts $out [list $name $direction [slack_text $setup] [slack_text $hold] $slew]
+        puts $out [list $name $direction [slack_text $setup] [slack_text $hold] $slew $from_port]
         incr count
     }
 }
