@@ -70,8 +70,11 @@ endif
 VIEW_GRID = VIEW_CLOCK_TRANSITIONS='0 25 50' VIEW_DATA_TRANSITIONS='0 25 50 75 100 125 150 200 250 300 400'
 lane-abstract: $(LANE_VIEW_STAGE)
 	@for corner in SS TT FF; do \
-	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,$(LANE_VIEW_ENV) $(VIEW_GRID) CORNER=$$corner SDC=$(LANE_SDC))" \
-	        $(LANE_VIEW_INPUTS) $(LANE_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl $(FLOW_DIR)/view_tables.py || exit 1; \
+	    $(STAGE) $(LANE)/dps_lane_$$corner.lib "$(call openroad_stage,dps_lane,abstract.tcl,abstract_$$corner,$(LANE_VIEW_ENV) $(VIEW_GRID) CORNER=$$corner SDC=$(LANE_SDC)) \
+	        && $(call openroad_stage,dps_lane,abstract.tcl,abstract_shift_$$corner,$(LANE_VIEW_ENV) $(VIEW_GRID) VIEW_MODE=shift CORNER=$$corner SDC=$(LANE_SHIFT_SDC)) \
+	        && python3 $(FLOW_DIR)/view_tables.py dps_lane_$$corner.model.lib dps_lane_$$corner.func.tables dps_lane_$$corner.shift.tables dps_lane_$$corner.lib \
+	        >> logs/abstract_$$corner.log" \
+	        $(LANE_VIEW_INPUTS) $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_SETTINGS) $(TCL)/abstract.tcl $(TCL)/abstract_tables.tcl $(FLOW_DIR)/view_tables.py || exit 1; \
 	done
 
 # The view's generator must fail on damaged tables and models.

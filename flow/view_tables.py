@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Give a partition's timing model its checks and output arcs over transition.
 
-Usage: view_tables.py MODEL TABLES OUTPUT
+Usage: view_tables.py MODEL TABLES [SHIFT_TABLES] OUTPUT
 
 MODEL is the Liberty file of write_timing_model, TABLES the values that
-flow/tcl/abstract.tcl timed on the same partition. OUTPUT is the view.
+flow/tcl/abstract.tcl timed on the same partition in functional mode, and
+SHIFT_TABLES those of shift mode. OUTPUT is the view.
 """
 import re
 import sys
@@ -12,6 +13,7 @@ import sys
 CHECK_TEMPLATE = "view_check"
 DELAY_TEMPLATE = "view_delay"
 ALWAYS = {"late": "scan_en | !scan_en", "early": "!scan_en | scan_en"}
+SHIFT = "test_mode"
 
 
 def fail(message):
@@ -127,16 +129,38 @@ def scalar_or_table(group, kind):
     fail(f"timing group without {kind}")
 
 
+def timing_group_ends(lines):
+    """{pin: (index after its last timing group, indent of the group)}"""
+    ends = {}
+    pin = None
+    index = 0
+    for is_group, group in split_groups(lines):
+        if is_group:
+            ends[pin] = (index + len(group), re.match(r"^(\s*)", group[0]).group(1))
+        else:
+            match = re.match(r'^\s*pin\("([^"]+)"\)', group[0])
+            if match:
+                pin = match.group(1)
+        index += len(group)
+    return ends
+
+
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: view_tables.py MODEL TABLES OUTPUT")
-    model_path, tables_path, output_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: view_tables.py MODEL TABLES [SHIFT_TABLES] OUTPUT")
+    model_path, tables_path, output_path = sys.argv[1], sys.argv[2], sys.argv[-1]
     (clock_grid, data_grid), checks, outputs = read_tables(tables_path)
+    shift_checks = {}
+    if len(sys.argv) == 5:
+        shift_grid, shift_checks, shift_outputs = read_tables(sys.argv[3])
+        if shift_grid != (clock_grid, data_grid) or shift_outputs:
+            fail(f"{sys.argv[3]} must have the functional grid and checks alone")
     with open(model_path) as file:
         lines = file.read().split("\n")
 
-    if 'pin("scan_en")' not in "\n".join(lines):
-        fail(f"{model_path} has no scan_en pin for the output arcs' conditions")
+    for needed in ("scan_en", SHIFT):
+        if f'pin("{needed}")' not in "\n".join(lines):
+            fail(f"{model_path} has no {needed} pin for the arcs' conditions")
     load_match = re.search(r"variable_1 : total_output_net_capacitance;\s*index_1\(\"([^\"]*)\"\)", "\n".join(lines))
     if not load_match:
         fail(f"{model_path} has no load template")
@@ -243,6 +267,33 @@ def main():
     if worst_late_offset > 10.0:
         fail(f"the model's output arcs lie up to {worst_late_offset:.2f} ps from the timed late arrivals")
 
+    # Shift mode clocks a few inputs (the lane word, from the rx domain) from
+    # another pin than functional mode does. Those pins take the shift-mode
+    # checks too, under a condition that case analysis on test_mode sets.
+    # Where functional mode times a pin from the same clock pin, its arcs
+    # stand for both modes.
+    added = []
+    shared = 0
+    ends = timing_group_ends(result)
+    for key in sorted(shift_checks, key=lambda key: -ends.get(key[0], (0, ""))[0]):
+        pin, related = key
+        if key in pairs:
+            shared += 1
+            continue
+        if pin not in ends:
+            fail(f"{pin} has shift-mode checks to {related} and no arcs in the model")
+        end, indent = ends[pin]
+        new = []
+        for kind, offset in (("hold_rising", 2), ("setup_rising", 0)):
+            new += [f"{indent}timing() {{", f'{indent}  related_pin : "{related}";',
+                    f"{indent}  timing_type : {kind};", f'{indent}  when : "{SHIFT}";']
+            for column, constraint in ((offset, "rise_constraint"), (offset + 1, "fall_constraint")):
+                rows = grid_rows(shift_checks[key], clock_grid, data_grid, column, f"{pin} shift {kind}")
+                new.extend(table(indent + "  ", constraint, CHECK_TEMPLATE, clock_grid, data_grid, rows))
+            new.append(f"{indent}}}")
+        result[end:end] = new
+        added.append(pin)
+
     templates = [
         f"  lu_table_template({CHECK_TEMPLATE}) {{",
         "    variable_1 : related_pin_transition;",
@@ -258,12 +309,14 @@ def main():
         "  }",
     ]
     result[template_at:template_at] = templates
-    header = [f"/* Made by flow/view_tables.py from {model_path.split('/')[-1]} and {tables_path.split('/')[-1]}. */"]
+    sources = ", ".join(path.split("/")[-1] for path in sys.argv[1:-1])
+    header = [f"/* Made by flow/view_tables.py from {sources}. */"]
     with open(output_path, "w") as file:
         file.write("\n".join(header + result))
     print(f"view_tables: {len(used_checks)} inputs with checks over transition, {len(used_outputs)} outputs "
           f"with late and early arcs, {len(kept)} scalar checks kept ({', '.join(kept) or 'none'}), "
-          f"model's first load point within {worst_late_offset:.2f} ps of the timed late arrival")
+          f"model's first load point within {worst_late_offset:.2f} ps of the timed late arrival; "
+          f"{len(added)} inputs with shift-mode checks of their own, {shared} timed alike in both modes")
 
 
 if __name__ == "__main__":
