@@ -542,3 +542,13 @@ parasitics, and repairs at the top's side of the pins every path across them
 under 10 ps of setup or 5 ps of hold slack (runs/top-route-9.rst).
 ``make signoff`` from a clean checkout of commit eb3380b rebuilt the figures
 of top-route-9, the last stage's repairs among them (runs/make-signoff-3.rst).
+
+``make lane-abstract`` now writes a view whose checks are tables over the
+transition at the pin and at the clock pin, carry the lane's derates, and
+include shift-mode checks for the lane word, and whose outputs each have an
+early arc beside the late one. Its delay arcs are nominal, since a parent's
+cell derates apply to them. On top-route-9 it reads the pins between the
+top's registers and a lane within 5.3 ps of flat timing at the inputs and
+8.0 ps at the outputs (runs/lane-view-1.rst). A parent that reads it must not
+derate timing checks (``set_timing_derate -cell_check``), or the lane's
+derates count twice.

@@ -33,6 +33,15 @@ if {$view_lib eq ""} {
     set_propagated_clock [all_clocks]
 }
 
+# Reconvergence pessimism is left out of both readings. A pin's slack takes
+# the credit of its endpoint's worst path, so flat, where a lane register
+# also captures from inside the lane with a longer common clock path, an
+# input read up to 52.6 ps better than the worst path through it
+# (u_lane3/seq_rel at SS). Without the credit each pin's slack is that of
+# its worst path, and a view can only gain credit outside the lane, so the
+# optimism found is a bound on the optimism with it.
+set sta_crpr_enabled 0
+
 proc slack_text {value} {
     if {$value eq "" || [string match *INF* $value] || abs($value) > 1e6} { return INF }
     return [format %.2f $value]

@@ -98,11 +98,14 @@ Open (signoff/pending lists the sign-off items with their figures):
   have missed this target, so it stays listed (top-route-6 had the lower
   insertion, 672 ps)
 - the lane's mutant shortfall of one, with the survivors' reasons
-- the lane's timing view still reads the partition pins better than flat
-  timing (one setup value at zero input transition, one arc for each output,
-  no derates: runs/top-route-8.rst). Flat timing passes because the top's last
-  stage repairs against flat timing; the earlier stages do not see these
-  paths
+- the top on the lane's new timing view: `make lane-abstract` now writes
+  checks over transition with the lane's derates and an early arc beside the
+  late one at each output. On top-route-9 it reads the pins between the top's
+  registers and a lane within 5.3 ps of flat timing at the inputs and 8.0 ps
+  at the outputs, where the old view was up to 109 ps optimistic
+  (runs/lane-view-1.rst). Neither
+  level has been rebuilt on it, so top-route-9 still rests on its last stage's
+  repairs against flat timing
 
 ## Building and testing
 
@@ -120,6 +123,7 @@ lane (an estimate, because CI stops at placement), and top synthesis with
 | `make lane-cts`, `make top-cts` | the clock trees (the top's own trunk) with setup and hold repair at SS and FF |
 | `make lane-final`, `make top-final` | global and detailed routing, at the top the ECO on the routed database and the repair round on flat timing at the partition pins, extraction and GDS |
 | `make lane-abstract`, `make views` | the lane's LEF and Liberty for each corner; every hand-off view of both levels |
+| `make lane-abstract-bad` | the lane view's merge on damaged tables and models, each of which must fail |
 | `make bump-sources` | the bumps' feed points for the top's sign-off, from the routed top |
 | `make scan-shift-lane`, `make scan-shift-top`, `make four-state-lane`, `make four-state-top` | own simulations on the routed netlists (the top's scan shift takes about 30 minutes) |
 | `make gray-report`, `make flat-timing`, `make flat-clocks`, `make slvt-share` | own checks on the sign-off runs' netlists and parasitics |
