@@ -82,9 +82,10 @@ both corners:
 
 The views load without warnings in sta and openroad, in the top's
 two-corner session, and in ``make views-load`` at both levels and at SS and
-FF. ``make lane-abstract-bad`` damages the tables and the model four ways
-(a missing grid point, a pin unknown to the model, a short line, an early
-arrival over the late one), and the merge fails on each.
+FF. ``make lane-abstract-bad`` merges the intact tables, which must pass,
+and then damages the tables and the model five ways (a missing grid point
+in each mode, a pin unknown to the model, a short line, an early arrival
+over the late one), and the merge fails on each.
 
 Against flat timing
 -------------------
