@@ -195,7 +195,7 @@ def main():
                 result.extend(group)
                 continue
             offset = 0 if kind == "setup_rising" else 2
-            new = [line for line in group[:3]]
+            new = list(group[:3])
             for column, constraint in ((offset, "rise_constraint"), (offset + 1, "fall_constraint")):
                 rows = grid_rows(checks[key], clock_grid, data_grid, column, f"{pin} {kind}")
                 new.extend(table(indent + "  ", constraint, CHECK_TEMPLATE, clock_grid, data_grid, rows))
@@ -211,7 +211,7 @@ def main():
             if sorted(values) != sorted(clock_grid):
                 fail(f"{pin}: output arrivals missing at some clock transitions")
             # The arrivals are timed at no load. The model's first point, at
-            # a small load, must lie just above the late one.
+            # a small load, must lie within a few ps of the late one.
             model = {}
             for column, arc in ((0, "cell_rise"), (1, "cell_fall")):
                 start, end = scalar_or_table(group, arc)
@@ -229,16 +229,15 @@ def main():
                 new.append(f'{indent}  when : "{ALWAYS[arc]}";')
                 rise_start, rise_end = scalar_or_table(group, "cell_rise")
                 fall_start, fall_end = scalar_or_table(group, "cell_fall")
+                delays = {rise_start: ("cell_rise", columns[0], 0), fall_start: ("cell_fall", columns[1], 1)}
                 for index, line in enumerate(group[3:-1], 3):
-                    for start, name, column, late in ((rise_start, "cell_rise", columns[0], 0), (fall_start, "cell_fall", columns[1], 1)):
-                        if index == start:
-                            zero = values[clock_grid[0]][late]
-                            rows = [[delay + values[clock_transition][column] - zero for delay in model[name]]
-                                    for clock_transition in clock_grid]
-                            new.extend(table(indent + "  ", name, DELAY_TEMPLATE, clock_grid, load_grid, rows))
-                    if index in (rise_start, fall_start) or rise_start < index < rise_end or fall_start < index < fall_end:
-                        continue
-                    else:
+                    if index in delays:
+                        name, column, late = delays[index]
+                        zero = values[clock_grid[0]][late]
+                        rows = [[delay + values[clock_transition][column] - zero for delay in model[name]]
+                                for clock_transition in clock_grid]
+                        new.extend(table(indent + "  ", name, DELAY_TEMPLATE, clock_grid, load_grid, rows))
+                    elif not (rise_start < index < rise_end or fall_start < index < fall_end):
                         new.append(line)
                 new.append(group[-1])
                 if arc == "early":

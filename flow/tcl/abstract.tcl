@@ -7,10 +7,10 @@ set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 
 # write_timing_model counts the driving cell of the clock port into every arc,
 # so the views are written from a copy of the SDC without set_driving_cell.
-# With the tables below, the port budgets are left out too, since the tables
-# time every port from zero and OpenSTA can't unset a budget that has a
-# reference pin. So are the output loads: write_timing_model adds the SDC's
-# load to the load of each point of its output tables (4 fF too many).
+# With the tables of abstract_tables.tcl, the port budgets are left out too,
+# since the tables time every port from zero and OpenSTA can't unset a budget
+# that has a reference pin. So are the output loads, which write_timing_model
+# adds to the load of each point of its output tables (4 fF too many).
 set dropped {set_driving_cell*}
 if {$with_tables} { lappend dropped set_input_delay* set_output_delay* set_load* }
 set copy_name [expr {$mode eq "func" ? "abstract_$corner.sdc" : "abstract_${mode}_$corner.sdc"}]

@@ -1,15 +1,14 @@
 # TABLES OVER TRANSITION
 # The model that abstract.tcl writes has one setup and one hold value an
 # input, at zero transition and without the derates, and the late arc alone
-# at each output.
-# Each check is timed again here from the input port at every point of the
-# grid, one clock at a time, with the SDC's derates and no uncertainty: the
-# setup value is the period less the port's setup slack, the hold value the
-# negated hold slack. The outputs are timed without derates, since the top
-# derates the view's delay arcs itself, for the late and the early arrival
-# at no load. Their load tables are the model's, moved by the difference.
-# A session in shift mode times the checks alone, and flow/view_tables.py
-# merges the model and both modes' tables into the view.
+# at each output. Here each check is timed again from the input port at every
+# point of the grid, one clock at a time, with the SDC's derates and no
+# uncertainty. The setup value is the period less the port's setup slack,
+# the hold value the negated hold slack. The outputs are timed without
+# derates, since the top derates the view's delay arcs itself, for the late
+# and the early arrival at no load; their load tables are the model's, moved
+# by the difference. A session in shift mode times the checks alone, and
+# flow/view_tables.py merges the model and both modes' tables into the view.
 proc clock_ports_of {clock} {
     set ports {}
     foreach source [get_property $clock sources] {
@@ -24,6 +23,7 @@ foreach clock [all_clocks] {
     if {[llength $ports] != 1} { error "clock [get_full_name $clock] has [llength $ports] source ports, a view arc needs one" }
     lappend clock_names [get_full_name [lindex $ports 0]]
 }
+
 # Ports held by case analysis have no timing.
 set data_ports {}
 foreach port [all_inputs] {
@@ -39,6 +39,7 @@ foreach from [all_clocks] {
     }
 }
 
+# CHECKS
 set clock_transitions $::env(VIEW_CLOCK_TRANSITIONS)
 set data_transitions $::env(VIEW_DATA_TRANSITIONS)
 set tables [open $::env(LEVEL)_$corner.$mode.tables w]
@@ -71,6 +72,8 @@ if {$mode ne "func"} {
     close $tables
     return
 }
+
+# OUTPUTS
 unset_timing_derate
 set_input_transition 0 $data_ports
 foreach clock [all_clocks] {
