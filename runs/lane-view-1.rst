@@ -164,6 +164,37 @@ The remaining differences, which the flat round of 5_6_flat_eco still covers:
   pessimistic through the view, which can credit the clock path only up to
   the lane pin.
 
+The flat round's paths through the view
+---------------------------------------
+
+The database that 5_6_flat_eco started from (top-route-9's round 0, after
+5_5_eco_final) was read through both views with the reconvergence credit,
+as the flow reads it, at each path that the round's flat timing listed under
+its margins (66 paths). This is what the stages before the round would have
+seen.
+
+====== ====== ===== =================== ======= ================ ================
+mode   corner check pins                paths   old view less    new view less
+                                                flat (ps)        flat (ps)
+====== ====== ===== =================== ======= ================ ================
+func   SS     setup lane 7 inputs       4       +68.3 to +83.6   +1.0 to +2.2
+func   SS     hold  lane 4, 5 outputs   12      +22.8 to +24.2   +0.8 to +1.3
+func   FF     hold  lane 4, 5 outputs   11      +12.4 to +13.3   +0.4 to +0.8
+shift  SS     hold  lane 4, 5 outputs   12      +22.8 to +24.2   +0.8 to +1.3
+shift  FF     hold  lane 4, 5 outputs   11      +12.4 to +13.3   +0.4 to +0.8
+shift  FF     hold  lane 3 word         15      not timed        -29.6 to -29.5
+func   SS     setup u_lane3/scan_in[0]  1       +4.8             -31.6
+====== ====== ===== =================== ======= ================ ================
+
+The worst of them read through the new view as flat: u_lane7/seq_sol -22.5 ps
+(flat -24.7 ps, old view +49.2 ps), and hold into u_merge/data_in[235]
+-12.4 ps (flat -13.5 ps, old view +10.3 ps). The last two rows are pins fed by
+top ports, offset by the port budgets' reference as above. Through the view,
+the top's stages will therefore repair the lane word's shift-mode hold at FF
+and the setup at u_lane3/scan_in[0] by about 30 ps more than flat timing
+needs, and sign-off, which reads the top through the same view, will read
+them the same way.
+
 Hold cells in repair
 --------------------
 
@@ -201,12 +232,17 @@ u_lane7/scan_out[3] to the lockup latch scan_lockup_13.
 What was run
 ------------
 
-- ``make lane-abstract``'s commands for SS, TT and FF on lane-route-4's
-  6_final.odb and dps_lane.spef, outside make: 30 s a corner.
+- ``make -o lane-final lane-abstract`` on lane-route-4's 6_final.odb and
+  dps_lane.spef copied into an own build folder: 2 min 42 s for SS, TT and FF,
+  2 threads. The views are byte for byte those read below.
 - view_against_flat.tcl in both modes at SS and FF, flat and through the old
   and the new view (sta, 1 thread, 2 minutes a flat session), then
   ``python3 scripts/view_compare.py flat_MODE_CORNER.txt old_MODE_CORNER.txt
   new_MODE_CORNER.txt``.
+- A short sta session, not committed, on round 0's netlist and parasitics
+  (flat_eco/round0 of top-route-9) with each view, which read
+  ``find_timing_paths`` into each listed lane pin, or through the listed top
+  pin to the listed endpoint for an output.
 - ``make views-load`` on top-route-9's views with the new lane Liberty: PASS
   at both levels, SS and FF.
 - abstract.tcl on the top (top-abstract's command at SS), which reads the new
@@ -220,6 +256,13 @@ Not done
   global route stage the hold-cell rule touches. top-route-9's figures stand.
 - The flat repair round (5_6_flat_eco) stays in the flow. Whether the earlier
   stages now leave it fewer paths is for the rebuild to show.
+- eco_final.tcl adds 15 ps of hold uncertainty at the bank clock pins for the
+  old view's 12 ps of optimism at the banks' write data. Through the new view
+  the lane outputs read within 2.3 ps at FF, so this can be cut at the
+  rebuild. It was left as it is.
+- The port budgets of pins fed by top ports count from a register that the
+  top's own registers give through the view and the lanes' flat. This is
+  the SDC's and sign-off's choice and was not changed.
 - The comparison ran on the flow's own extraction. Sign-off's parasitics for
   each corner were not used.
 - TT was written and loaded but not compared.
