@@ -101,12 +101,19 @@ initial begin
   end
 end
 
+// A lost lane stops its clock low, and the clock comes back at whatever
+// phase the test restarts it
+reg rx_run = 1'b1;
+real rx_half = 5.0;
+
 initial begin
   wait (clocks_ready);
   #(0.35);
   forever begin
-    #(5.0);
+    #(rx_half);
     rx_clk = ~rx_clk;
+    if (!rx_clk && !rx_run)
+      wait (rx_run);
   end
 end
 
@@ -408,29 +415,78 @@ task make_words;
   end
 endtask
 
+// PACKET FAULTS
+localparam FAULT_NONE     = 0;
+localparam FAULT_CRC      = 1;   // EOP field inverted
+localparam FAULT_DATA     = 2;   // one data bit flipped after the CRC
+localparam FAULT_SOP_BIT  = 3;   // one SOP position bit flipped after the CRC
+localparam FAULT_SHORT    = 4;   // 31 data words with their own CRC
+localparam FAULT_LONG     = 5;   // 33 data words
+localparam FAULT_SOP      = 6;   // a cut packet, then the whole packet
+localparam FAULT_CONTROL  = 7;   // an unknown control word after data word 10
+localparam FAULT_STRAY    = 8;   // data words and an EOP outside packets, then the packet
+
 // A SKIP and an IDLE sit inside every packet
-task queue_packet;
+task queue_packet_as;
   input integer id;
   input [17:0] position;
-  input bad_crc;
+  input integer fault;
+  input [3:0] control_type;
   reg [31:0] sop;
+  reg [31:0] word;
   reg [15:0] crc;
-  integer j;
+  integer j, count, flipped;
   begin
     sop = {4'h2, position, 10'd0};
+    if (fault == FAULT_SOP) begin
+      queue_word(1'b1, sop);
+      for (j = 0; j < 3; j = j + 1)
+        queue_word(1'b0, packet_word[32*id + j]);
+    end
+    if (fault == FAULT_STRAY) begin
+      queue_word(1'b0, packet_word[32*id]);
+      queue_word(1'b1, {4'h3, 12'd0, crc_word(16'hFFFF, sop)});
+      queue_word(1'b0, ~packet_word[32*id + 1]);
+    end
     crc = crc_word(16'hFFFF, sop);
+    if (fault == FAULT_SOP_BIT) begin
+      flipped = 13 + $urandom % 11;
+      sop[flipped] = ~sop[flipped];
+    end
     queue_word(1'b1, sop);
-    for (j = 0; j < 32; j = j + 1) begin
-      crc = crc_word(crc, packet_word[32*id + j]);
-      queue_word(1'b0, packet_word[32*id + j]);
+    count = 32;
+    if (fault == FAULT_SHORT)
+      count = 31;
+    if (fault == FAULT_LONG)
+      count = 33;
+    for (j = 0; j < count; j = j + 1) begin
+      word = packet_word[32*id + j % 32];
+      crc = crc_word(crc, word);
+      if (fault == FAULT_DATA && j == 17)
+        word[j] = ~word[j];
+      queue_word(1'b0, word);
       if (j == 7)
         queue_word(1'b1, WORD_SKIP);
       if (j == 20)
         queue_word(1'b1, WORD_IDLE);
+      if (fault == FAULT_CONTROL && j == 10) begin
+        word = $urandom;
+        word[31:28] = control_type;
+        queue_word(1'b1, word);
+      end
     end
-    if (bad_crc)
+    if (fault == FAULT_CRC)
       crc = ~crc;
     queue_word(1'b1, {4'h3, 12'd0, crc});
+  end
+endtask
+
+task queue_packet;
+  input integer id;
+  input [17:0] position;
+  input bad_crc;
+  begin
+    queue_packet_as(id, position, bad_crc ? FAULT_CRC : FAULT_NONE, 4'h0);
   end
 endtask
 
@@ -521,7 +577,7 @@ integer releases = 0;
 
 // One release and its 32 accumulates. With taken set the lane must use its
 // head (the words of packet id), otherwise it zero-fills.
-task release_position;
+task push_release;
   input [17:0] position;
   input taken;
   input integer id;
@@ -543,9 +599,20 @@ task release_position;
       counts = taken ? word_counts(packet_word[32*id + j]) : 128'd0;
       expected_bank[addr] = first ? counts : add_counts(expected_bank[addr], counts);
     end
+    releases = releases + 1;
+  end
+endtask
+
+task release_position;
+  input [17:0] position;
+  input taken;
+  input integer id;
+  input first;
+  input sync;
+  begin
+    push_release(position, taken, id, first, sync);
     wait (cmd_next == cmd_count);
     repeat (16) @(posedge core_clk);
-    releases = releases + 1;
   end
 endtask
 
@@ -743,6 +810,8 @@ end
 // A taken result may stay on the pins for 3 cycles.
 integer take_wait = 0;
 integer since_take = 99;
+integer pass_start = 0;
+integer solve_cycles_max = 0;
 reg [47:0] held_data = 48'd0;
 reg held_valid = 1'b0;
 reg take = 1'b0;
@@ -766,6 +835,10 @@ always @(negedge core_clk) begin : taker
                  res_data, expected_result[taken % 4096]);
         fail("result word differs from the reference");
       end
+      if (taken % 256 == 0)
+        pass_start = core_cycle;
+      else if (taken % 256 == 255 && core_cycle - pass_start > solve_cycles_max)
+        solve_cycles_max = core_cycle - pass_start;
       taken = taken + 1;
       take = 1'b1;
       since_take = 0;
@@ -928,6 +1001,345 @@ task run_deskew;
   end
 endtask
 
+// PACKETS BY POSITION
+// Position index = 8 x subframe + packet, so a frame's positions count up
+integer packet_id = 0;
+integer expected_discards = 0;
+integer expected_fills = 0;
+real first_word_time = 0.0;
+
+function [17:0] position_at;
+  input [3:0] tag;
+  input integer index;
+  begin
+    position_at = {tag, index[13:0]};
+  end
+endfunction
+
+task next_words;
+  begin
+    packet_id = (packet_id + 1) % 16;
+    make_words(packet_id);
+  end
+endtask
+
+task wait_until;
+  input real moment;
+  begin
+    if (moment > $realtime)
+      #(moment - $realtime);
+  end
+endtask
+
+task take_packet;
+  input [17:0] position;
+  input sync;
+  begin
+    next_words;
+    queue_packet(packet_id, position, 1'b0);
+    wait_sent;
+    expect_have(position[17:14]);
+    release_position(position, 1'b1, packet_id, position[13:3] == 11'd0, sync);
+  end
+endtask
+
+// A packet with a fault is discarded and counted once, and its position is
+// zero-filled. A cut packet and stray words count nothing, and the whole
+// packet that follows them is taken.
+task place_packet;
+  input [17:0] position;
+  input integer fault;
+  input [3:0] control_type;
+  reg taken;
+  begin
+    next_words;
+    taken = fault == FAULT_NONE || fault == FAULT_SOP || fault == FAULT_STRAY;
+    if (fault != FAULT_NONE && fault != FAULT_STRAY)
+      expected_discards = expected_discards + 1;
+    forbid_have = !taken;
+    queue_packet_as(packet_id, position, fault, control_type);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    check_events(expected_discards, expected_fills, 0);
+    if (taken)
+      expect_have(position[17:14]);
+    release_position(position, taken, packet_id, position[13:3] == 11'd0, 1'b0);
+    forbid_have = 1'b0;
+    if (!taken)
+      expected_fills = expected_fills + 1;
+    check_events(expected_discards, expected_fills, 0);
+  end
+endtask
+
+// RESETS WITHIN A FRAME
+// The first word after an rx reset may come 16 core cycles plus 4 rx_clk
+// cycles after the reset ends
+task end_rx_reset;
+  begin
+    rx_rst_n = 1'b1;
+    first_word_time = $realtime + 16.0 * core_period + 8.0 * rx_half;
+  end
+endtask
+
+task pulse_rx_reset;
+  input real release_phase;
+  begin
+    rx_rst_n = 1'b0;
+    repeat (5) @(posedge rx_clk);
+    #(release_phase);
+    end_rx_reset;
+  end
+endtask
+
+// The sensor drops the rest of a packet that an rx reset cuts, and the
+// sequencer zero-fills its position while the next packet waits for the
+// flush bound
+task cut_by_rx_reset;
+  input [17:0] position;
+  input integer words_in;
+  input real assert_phase;
+  input real release_phase;
+  reg [17:0] after;
+  begin
+    after = {position[17:14], position[13:0] + 14'd1};
+    next_words;
+    forbid_have = 1'b1;
+    queue_packet(packet_id, position, 1'b0);
+    wait (tx_next >= tx_count - 36 + words_in);
+    @(posedge rx_clk);
+    #(assert_phase);
+    tx_next = tx_count;
+    pulse_rx_reset(release_phase);
+    next_words;
+    tx_hold = 1'b1;
+    queue_packet(packet_id, after, 1'b0);
+    fork
+      begin
+        wait_until(first_word_time);
+        tx_hold = 1'b0;
+      end
+      begin
+        release_position(position, 1'b0, 0, position[13:3] == 11'd0, 1'b0);
+        forbid_have = 1'b0;
+      end
+    join
+    expected_fills = expected_fills + 1;
+    wait_sent;
+    expect_have(after[17:14]);
+    release_position(after, 1'b1, packet_id, after[13:3] == 11'd0, 1'b0);
+  end
+endtask
+
+// The core side and its sequencer restart in resync. The packet on the lane
+// at the time is cut by the flush and must never be held.
+task core_reset_in_flight;
+  input integer words_in;
+  input integer cycles_after_edge;
+  begin
+    wait (tx_next >= tx_count - 36 + words_in);
+    @(posedge rx_clk);
+    repeat (cycles_after_edge) @(posedge core_clk);
+    #(0.2 * core_period);
+    sequencer_on = 1'b0;
+    forbid_have = 1'b1;
+    cmd_next = cmd_count;
+    idle_sync = 1'b1;
+    idle_pos = $urandom;
+    core_reset(32);
+    sequencer_on = 1'b1;
+    wait_sent;
+    repeat (200) @(posedge core_clk);
+    forbid_have = 1'b0;
+  end
+endtask
+
+// RUN: PACKET ERRORS
+task run_errors;
+  integer index;
+  begin
+    start_stream;
+    next_words;
+    queue_packet(packet_id, position_at(4'd6, 0), 1'b0);
+    wait_sent;
+    expect_have(4'd6);
+    release_position(position_at(4'd6, 0), 1'b1, packet_id, 1'b1, 1'b1);
+
+    place_packet(position_at(4'd6, 1), FAULT_CRC, 4'h0);
+    place_packet(position_at(4'd6, 2), FAULT_DATA, 4'h0);
+    place_packet(position_at(4'd6, 3), FAULT_SOP_BIT, 4'h0);
+    place_packet(position_at(4'd6, 4), FAULT_SHORT, 4'h0);
+    place_packet(position_at(4'd6, 5), FAULT_LONG, 4'h0);
+    place_packet(position_at(4'd6, 6), FAULT_SOP, 4'h0);
+    place_packet(position_at(4'd6, 7), FAULT_STRAY, 4'h0);
+
+    // Every unknown control type inside a packet, in subframes 1 and 2
+    for (index = 8; index < 20; index = index + 1)
+      place_packet(position_at(4'd6, index), FAULT_CONTROL, index - 4);
+    place_packet(position_at(4'd6, 20), FAULT_NONE, 4'h0);
+    check_bank;
+  end
+endtask
+
+// RUN: LANE LOST AND RE-LOCKED, RESETS WITHIN A FRAME
+task run_relock;
+  integer index, k, held_id;
+  begin
+    start_stream;
+    take_packet(position_at(4'd2, 0), 1'b1);
+    take_packet(position_at(4'd2, 1), 1'b0);
+
+    // The clock stops inside a packet and the reset comes while it is stopped
+    next_words;
+    forbid_have = 1'b1;
+    queue_packet(packet_id, position_at(4'd2, 2), 1'b0);
+    wait (tx_next >= tx_count - 20);
+    @(posedge rx_clk);
+    #(1.5);
+    rx_run = 1'b0;
+    #(23.0);
+    rx_rst_n = 1'b0;
+    tx_next = tx_count;
+    release_position(position_at(4'd2, 2), 1'b0, 0, 1'b1, 1'b0);
+    release_position(position_at(4'd2, 3), 1'b0, 0, 1'b1, 1'b0);
+    expected_fills = expected_fills + 2;
+
+    // Re-lock at another phase and 300 ppm slow
+    rx_half = 5.0015;
+    #(2.7);
+    rx_run = 1'b1;
+    repeat (5) @(posedge rx_clk);
+    #(2.0);
+    end_rx_reset;
+    next_words;
+    tx_hold = 1'b1;
+    queue_packet(packet_id, position_at(4'd2, 4), 1'b0);
+    wait_until(first_word_time);
+    forbid_have = 1'b0;
+    tx_hold = 1'b0;
+    wait_sent;
+    expect_have(4'd2);
+    release_position(position_at(4'd2, 4), 1'b1, packet_id, 1'b1, 1'b0);
+    check_events(0, expected_fills, 0);
+
+    // rx resets inside packets at eight phases of the rx_clk cycle
+    index = 5;
+    for (k = 0; k < 8; k = k + 1) begin
+      cut_by_rx_reset(position_at(4'd2, index), 2 + 4 * k, 0.2 + 1.25 * k, 0.2 + 1.25 * ((3 * k + 1) % 8));
+      index = index + 2;
+    end
+    check_events(discard_events, expected_fills, 0);
+
+    // A core reset during the accumulates of a position, with a packet on the
+    // lane, then a whole new frame in resync
+    next_words;
+    held_id = packet_id;
+    queue_packet(packet_id, position_at(4'd2, index), 1'b0);
+    wait_sent;
+    expect_have(4'd2);
+    next_words;
+    queue_packet(packet_id, position_at(4'd3, 0), 1'b0);
+    fork
+      release_position(position_at(4'd2, index), 1'b1, held_id, 1'b0, 1'b0);
+      core_reset_in_flight(12, 3);
+    join
+    take_packet(position_at(4'd3, 0), 1'b1);
+    for (index = 1; index < 8; index = index + 1)
+      take_packet(position_at(4'd3, index), 1'b0);
+    check_events(discard_events, expected_fills, 0);
+    check_bank;
+  end
+endtask
+
+// RUN: FRAME SYNC AND FLUSH AT THEIR EARLIEST TIMES
+task run_early;
+  integer index, k, first_id;
+  reg [3:0] tag;
+  begin
+    start_stream;
+
+    // Two heads held at once. The first is released in the first slot that
+    // sees seq_have, the second in the slot after the 32 accumulates.
+    next_words;
+    first_id = packet_id;
+    queue_packet(packet_id, position_at(4'd5, 0), 1'b0);
+    next_words;
+    queue_packet(packet_id, position_at(4'd5, 1), 1'b0);
+    wait_sent;
+    expect_have(4'd5);
+    push_release(position_at(4'd5, 0), 1'b1, first_id, 1'b1, 1'b1);
+    push_release(position_at(4'd5, 1), 1'b1, packet_id, 1'b1, 1'b0);
+    wait (cmd_next == cmd_count);
+    repeat (16) @(posedge core_clk);
+    check_events(0, 0, 0);
+
+    // Resync starts while a head is held, and heads not at packet 0 of
+    // subframe 0 are dropped without a count
+    next_words;
+    queue_packet(packet_id, position_at(4'd5, 2), 1'b0);
+    wait_sent;
+    expect_have(4'd5);
+    idle_sync = 1'b1;
+    idle_pos = $urandom;
+    repeat (16) @(posedge core_clk);
+    forbid_have = 1'b1;
+    next_words;
+    queue_packet(packet_id, position_at(4'd5, 3), 1'b0);
+    wait_sent;
+    repeat (100) @(posedge core_clk);
+    forbid_have = 1'b0;
+    check_events(0, 0, 0);
+    take_packet(position_at(4'd6, 0), 1'b1);
+
+    // rx reset released at eight phases of the core clock, with the next SOP
+    // at the flush bound
+    index = 1;
+    for (k = 0; k < 8; k = k + 1) begin
+      @(posedge rx_clk);
+      pulse_rx_reset(0.15 + 1.25 * k + 0.125 * k);
+      next_words;
+      tx_hold = 1'b1;
+      queue_packet(packet_id, position_at(4'd6, index), 1'b0);
+      wait_until(first_word_time);
+      tx_hold = 1'b0;
+      wait_sent;
+      expect_have(4'd6);
+      release_position(position_at(4'd6, index), 1'b1, packet_id, index < 8, 1'b0);
+      index = index + 1;
+    end
+
+    // A second rx reset that starts during the flush handshake of the first
+    for (k = 0; k < 16; k = k + 1) begin
+      @(posedge rx_clk);
+      pulse_rx_reset(2.0);
+      #(0.3 + 4.1 * k);
+      pulse_rx_reset(1.0 + 0.5 * (k % 8));
+      next_words;
+      tx_hold = 1'b1;
+      queue_packet(packet_id, position_at(4'd6, index), 1'b0);
+      wait_until(first_word_time);
+      tx_hold = 1'b0;
+      wait_sent;
+      expect_have(4'd6);
+      release_position(position_at(4'd6, index), 1'b1, packet_id, index < 8, 1'b0);
+      index = index + 1;
+    end
+    check_events(0, 0, 0);
+
+    // Core resets at ten offsets from a lane word, each followed by a new
+    // frame in resync
+    tag = 4'd7;
+    for (k = 0; k < 10; k = k + 1) begin
+      next_words;
+      queue_packet(packet_id, position_at(tag, 0), 1'b0);
+      core_reset_in_flight(10 + k, k);
+      tag = tag + 4'd1;
+      take_packet(position_at(tag, 0), 1'b1);
+    end
+    check_events(discard_events, 0, 0);
+    check_bank;
+  end
+endtask
+
 initial begin : main
   integer k;
   test_name = "random";
@@ -952,7 +1364,8 @@ initial begin : main
     near_table;
   else if (test_name == "stall")
     random_table(1);
-  else if (test_name != "rx_reset" && test_name != "deskew")
+  else if (test_name != "rx_reset" && test_name != "deskew" && test_name != "errors" &&
+           test_name != "relock" && test_name != "early")
     fail("unknown test");
 
   clocks_ready = 1'b1;
@@ -966,6 +1379,12 @@ initial begin : main
   end
   if (test_name == "deskew")
     run_deskew;
+  else if (test_name == "errors")
+    run_errors;
+  else if (test_name == "relock")
+    run_relock;
+  else if (test_name == "early")
+    run_early;
   if (!stream_mode) begin
     sequencer_on = 1'b1;
     repeat (20) @(posedge core_clk);
@@ -992,6 +1411,13 @@ initial begin : main
              fill_events, overflow_events);
   else
     $display("%0d results checked, %0d slots held back", taken, slots_held);
+
+  // Unpaused passes take one result per 8-cycle slot
+  if (!stream_mode && slots_held == 0) begin
+    $display("FIGURE solve_cycles %0d", solve_cycles_max);
+    if (solve_cycles_max != 8 * 255)
+      fail("solve pass not at one result per slot");
+  end
   if (!failed) begin
     $display("BENCH PASS");
     $finish;
