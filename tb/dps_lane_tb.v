@@ -1229,6 +1229,26 @@ task run_relock;
     end
     check_events(discard_events, expected_fills, 0);
 
+    // The next head completes around the release decision of the one before.
+    // The slow clock moves the lane's edges across the slot phases.
+    for (k = 0; k < 40; k = k + 1) begin
+      next_words;
+      held_id = packet_id;
+      queue_packet(packet_id, position_at(4'd2, index), 1'b0);
+      next_words;
+      queue_packet(packet_id, position_at(4'd2, index + 1), 1'b0);
+      wait (tx_next >= tx_count - 36);
+      expect_have(4'd2);
+      wait (tx_next >= tx_count - 1);
+      repeat (26 + k % 6) @(posedge core_clk);
+      release_position(position_at(4'd2, index), 1'b1, held_id, 1'b0, 1'b0);
+      wait_sent;
+      expect_have(4'd2);
+      release_position(position_at(4'd2, index + 1), 1'b1, packet_id, 1'b0, 1'b0);
+      index = index + 2;
+    end
+    check_events(discard_events, expected_fills, 0);
+
     // A core reset during the accumulates of a position, with a packet on the
     // lane, then a whole new frame in resync
     next_words;
@@ -1334,6 +1354,37 @@ task run_early;
       core_reset_in_flight(10 + k, k);
       tag = tag + 4'd1;
       take_packet(position_at(tag, 0), 1'b1);
+    end
+
+    // rx resets that start during the flush handshake of a core reset
+    for (k = 0; k < 24; k = k + 1) begin
+      sequencer_on = 1'b0;
+      cmd_next = cmd_count;
+      idle_sync = 1'b1;
+      idle_pos = $urandom;
+      core_rst_n = 1'b0;
+      repeat (32) @(posedge core_clk);
+      #(0.2 * core_period);
+      core_rst_n = 1'b1;
+      fork
+        begin
+          repeat (4) @(posedge core_clk);
+          sequencer_on = 1'b1;
+        end
+        begin
+          #(0.3 + 2.5 * k);
+          pulse_rx_reset(1.0 + 0.75 * (k % 8));
+        end
+      join
+      tag = tag + 4'd1;
+      next_words;
+      tx_hold = 1'b1;
+      queue_packet(packet_id, position_at(tag, 0), 1'b0);
+      wait_until(first_word_time);
+      tx_hold = 1'b0;
+      wait_sent;
+      expect_have(tag);
+      release_position(position_at(tag, 0), 1'b1, packet_id, 1'b1, 1'b1);
     end
     check_events(discard_events, 0, 0);
     check_bank;
