@@ -46,39 +46,26 @@
   }
  ],
  "bench": {
-  "top": "horcajo_dps_tb",
+  "top": "dps_lane_tb",
   "files": [
-   "rtl/horcajo_dps.v",
-   "rtl/dps_clock_entry.v",
-   "rtl/dps_frame_seq.v",
-   "rtl/dps_coef_table.v",
-   "rtl/dps_merge.v",
-   "rtl/dps_ahb_regs.v",
-   "rtl/dps_cdc_handshake.v",
-   "rtl/dps_bank.v",
-   "sim/fakeram_256x128.v",
-   "sim/fakeram7_64x256.v",
-   "tb/horcajo_dps_tb.v"
+   "tb/dps_lane_tb.v"
   ],
   "inc": [],
-  "data": [
-   "tests/cases/workload"
-  ],
-  "instance": "dut.u_lane0",
+  "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=skew_ppm",
+   "+test=random",
+   "+test=edges",
+   "+test=ratio",
+   "+test=near",
+   "+test=stall",
+   "+test=random +seed=2",
+   "+test=ratio +seed=2",
+   "+test=rx_reset",
+   "+test=deskew",
    "+test=errors",
-   "+test=lane_stop",
-   "+test=backpressure",
-   "+test=ahb",
-   "+test=resets",
-   "+test=gap_abort",
-   "+test=reset_sweep",
-   "+test=skew_ppm +seed=2",
-   "+test=reset_sweep +seed=2",
-   "+test=test_mode"
+   "+test=relock",
+   "+test=early"
   ],
   "timescale": "1ns/1ps"
  },

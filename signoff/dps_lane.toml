@@ -59,11 +59,6 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-[[extra_bench]]
-top = "dps_lane_tb"
-files = ["tb/dps_lane_tb.v"]
-plusargs = ["+test=random", "+test=edges", "+test=ratio", "+test=near", "+test=stall", "+test=random +seed=2", "+test=ratio +seed=2", "+test=rx_reset", "+test=deskew"]
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
