@@ -1044,8 +1044,8 @@ task take_packet;
 endtask
 
 // A packet with a fault is discarded and counted once, and its position is
-// zero-filled. A cut packet and stray words count nothing, and the whole
-// packet that follows them is taken.
+// zero-filled. After a packet cut by an SOP, and after stray words, which
+// count nothing, the whole packet is taken.
 task place_packet;
   input [17:0] position;
   input integer fault;
