@@ -65,3 +65,4 @@ Records:
 - make-signoff-2.rst: make signoff from a clean checkout of e886a72 (release 1.0), which rebuilt lane-route-4 and top-route-7 figure for figure
 - top-route-9.rst: a last repair round against flat timing at the partition pins, and the clock slew fix that splits a leaf buffer; flat timing passes
 - make-signoff-3.rst: make signoff from a clean checkout of eb3380b, which rebuilt lane-route-4 and top-route-9 figure for figure
+- mutants-3.rst: the lane's survivors against error and mode-change inputs, and the lane testbench as the lane's own bench

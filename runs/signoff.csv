@@ -1,7 +1,5 @@
 name,figure,value
-dps_lane,bench_lane_skew_words,12
-dps_lane,bench_lane_words_lost,0
-dps_lane,bench_solve_cycles,2047
+dps_lane,bench_solve_cycles,2040
 dps_lane,cell_area_um2,4299.31
 dps_lane,core_area_um2,6843.39
 dps_lane,die_area_um2,6961.08

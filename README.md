@@ -67,8 +67,8 @@ estimates.
 | coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | top-route-9 bench |
 | gate simulation | every run, four starts | 24 of 24 at each level | lane-route-4, top-route-9 |
 | mutants, horcajo_dps | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top-route-9 |
-| mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | lane-route-4 |
-| coverage | 90% of lines and branches | 96.3% and 95.1% at the top, passed at the lane | lane-route-4, top-route-9 |
+| mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20, by the lane testbench alone | mutants-3 |
+| coverage | 90% of lines and branches | 96.3% and 95.1% at the top; 97.4% and 96.7% at the lane, by the lane testbench alone | top-route-9, mutants-3 |
 | power | reported | lane 7.57 mW, top 112.3 mW on the workload at TT | lane-route-4, top-route-9 |
 | scan chains shift | every chain | lane 4 of 4, top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane on lane-route-4, scan-shift-top on top-route-9 |
 | no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane on lane-route-4, four-state-top on top-route-9 |
@@ -79,8 +79,8 @@ estimates.
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 (doc/design_review.rst), integration notes (doc/integration.rst), the Murphi
 models of the lane ordering rules, the Python reference model, the full RTL of
-both levels, the top-level testbench (twelve runs) with a lane-level bench and
-the long skew bench, constraints for both modes, the flow from synthesis to
+both levels, the top-level testbench (twelve runs), the lane testbench (twelve
+runs, the lane's own bench) and the long skew bench, constraints for both modes, the flow from synthesis to
 GDS at both levels with the top's own clock trunk, shift-mode hold repair and
 a scripted ECO on the routed top (5_3_eco, 5_4_eco_route, 5_5_eco_final) and a
 last round against flat timing at the partition pins (5_6_flat_eco), the bump feed
