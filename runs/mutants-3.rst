@@ -171,14 +171,19 @@ the lost lane kept running with no reset        BENCH FAIL seq_event counts diff
 the head dropped in resync expected to be held  BENCH FAIL lane does not hold the expected position (early)
 =============================================== ========================================================
 
-Not run
--------
+What was not run
+-----------------
 
 - ``signoff run signoff/dps_lane.toml --release --only bench,mutants,coverage``
   stops at once (``SIGNOFF ERROR: a release runs every check: drop --only``),
   and a whole release run needs the lane's layout, which was not built here.
   The own-bench figures above are what a release counts.
-- gatesim of the lane testbench on the lane's netlists was not run. Before
-  this change gatesim ran the top-level bench at the lane level.
+- gatesim now runs the lane testbench at the lane level, where it ran the
+  top-level bench before. On a synthesized netlist of this RTL (``make
+  lane-synth``) every one of the twelve runs passed from seed1, seed2, seed3
+  and all ones (``signoff run signoff/dps_lane.toml --only gatesim``). The
+  final netlist was not checked, since no layout was built, so that run
+  stopped with ``error final/build: files.odb: there is no file
+  build/dps_lane/6_final.odb``.
 - The lane testbench has no test-mode run, so the test-clock arm of the rx
   clock multiplexer stays uncovered at the lane level.

@@ -80,14 +80,15 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 (doc/design_review.rst), integration notes (doc/integration.rst), the Murphi
 models of the lane ordering rules, the Python reference model, the full RTL of
 both levels, the top-level testbench (twelve runs), the lane testbench (twelve
-runs, the lane's own bench) and the long skew bench, constraints for both modes, the flow from synthesis to
-GDS at both levels with the top's own clock trunk, shift-mode hold repair and
-a scripted ECO on the routed top (5_3_eco, 5_4_eco_route, 5_5_eco_final) and a
-last round against flat timing at the partition pins (5_6_flat_eco), the bump feed
-points (make bump-sources), the hand-off views with their manifest, the Gray
-bus report (doc/gray_buses.rst), and the own checks: scan shift and
-four-state simulation, Gray bus report, flat timing, flat clocks and SLVT
-share, each seen to fail on a bad input and each run on the routed levels.
+runs, the lane's own bench) and the long skew bench, constraints for both
+modes, the flow from synthesis to GDS at both levels with the top's own clock
+trunk, shift-mode hold repair and a scripted ECO on the routed top (5_3_eco,
+5_4_eco_route, 5_5_eco_final) and a last round against flat timing at the
+partition pins (5_6_flat_eco), the bump feed points (make bump-sources), the
+hand-off views with their manifest, the Gray bus report (doc/gray_buses.rst),
+and the own checks: scan shift and four-state simulation, Gray bus report,
+flat timing, flat clocks and SLVT share, each seen to fail on a bad input and
+each run on the routed levels.
 
 Open (signoff/pending lists the sign-off items with their figures):
 
