@@ -187,3 +187,9 @@ What was not run
   build/dps_lane/6_final.odb``.
 - The lane testbench has no test-mode run, so the test-clock arm of the rx
   clock multiplexer stays uncovered at the lane level.
+- The lane's power check takes its activity from the own bench's workload
+  run, else its first run. That is now test=random of the lane testbench, a
+  solve at full rate with no lane stream, in place of the top-level
+  workload. The power and IR figures of lane-route-4 (7.57 mW at TT, 0.38%
+  drop) were not measured again with it and will move at the next full lane
+  sign-off.
