@@ -40,7 +40,7 @@ step slvt_share make BUILD="$BUILD" slvt-share
 step skew_long make BUILD="$BUILD" skew-long
 
 # OWN CHECKS ON BAD INPUTS
-for check in scan-shift four-state gray-report gray-doc flat-timing flat-clocks slvt-share views skew; do
+for check in scan-shift four-state gray-report gray-doc flat-timing flat-clocks slvt-share views skew lane-abstract; do
     step "${check}_bad" make BUILD="$BUILD" "$check-bad"
 done
 
