@@ -119,8 +119,13 @@ proc add_pair {load_pin prefix} {
     set output [odb::dbNet_create $block ${name}_out]
     $middle setSigType CLOCK
     $output setSigType CLOCK
+    # A trunk net is dont_touch for the repairs, and the database then refuses
+    # to change its pins.
+    set held [$input isDoNotTouch]
+    $input setDoNotTouch 0
     $iterm disconnect
     [$first findITerm A] connect $input
+    $input setDoNotTouch $held
     [$first findITerm Y] connect $middle
     [$second findITerm A] connect $middle
     [$second findITerm Y] connect $output
@@ -156,12 +161,15 @@ proc remove_pair {load_pin prefix} {
     set middle [[$first findITerm Y] getNet]
     set output [[$second findITerm Y] getNet]
     set iterm [load_iterm $load_pin]
+    set held [$input isDoNotTouch]
+    $input setDoNotTouch 0
     $iterm disconnect
     odb::dbInst_destroy $first
     odb::dbInst_destroy $second
     odb::dbNet_destroy $middle
     odb::dbNet_destroy $output
     $iterm connect $input
+    $input setDoNotTouch $held
     return 1
 }
 
@@ -193,4 +201,85 @@ proc balance_pairs {load_pin prefix measure target tolerance {limit 30}} {
         foreach inst $pair cell [lindex $best 1] { $inst swapMaster [[ord::get_db] findMaster $cell] }
     }
     return $change
+}
+
+# LEAF AND PIN BALANCE
+# The tree builder left the leaves of one region tree up to 64 ps apart on
+# extracted wires (top-route-10), and a detour of one eighth net left lane 3's
+# pin 25 ps after lanes 0 and 1. The early ones take inverter pairs, counted
+# from the shortfall, in two rounds.
+
+# Sink groups under a tap: {driver_input sinks pure}, one for each net that
+# reaches a clock pin, pure when the net drives clock pins alone.
+proc tree_groups {tap} {
+    set block [ord::get_db_block]
+    set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
+    set groups {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set sinks {}
+        set pure 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                # The tree builder's dummy loads drive nothing.
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL"} continue
+                lappend nets $output
+                set pure 0
+            } else {
+                lappend sinks [iterm_name $iterm]
+            }
+        }
+        if {![llength $sinks]} continue
+        set driver [net_driver $net]
+        lappend groups [list [[$driver getInst] getName]/A $sinks $pure]
+    }
+    return $groups
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Delays each group that is early against the tap's latest group, at the
+# driver's input for a pure group and at each clock pin otherwise.
+proc balance_leaves {tap tolerance pair_delay} {
+    set added 0
+    for {set round 0} {$round < 2} {incr round} {
+        set groups [tree_groups $tap]
+        set means [lmap group $groups { mean_arrival [lindex $group 1] }]
+        set latest [tcl::mathfunc::max {*}$means]
+        foreach group $groups mean $means {
+            lassign $group driver_input sinks pure
+            set count [expr {round(($latest - $mean) / $pair_delay)}]
+            if {$latest - $mean <= $tolerance || $count < 1} continue
+            set loads [expr {$pure ? [list $driver_input] : $sinks}]
+            foreach load $loads {
+                for {set n 0} {$n < $count} {incr n} { add_pair $load ${tap}_leaf_ }
+                incr added $count
+            }
+        }
+    }
+    return $added
+}
+
+# Delays each partition pin that is early against the latest, ahead of its
+# pin inverter.
+proc balance_partition_pins {partitions tolerance pair_delay} {
+    set added 0
+    for {set round 0} {$round < 2} {incr round} {
+        set arrivals [lmap inst $partitions { pin_arrival [$inst getName]/core_clk }]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        foreach inst $partitions arrival $arrivals {
+            set count [expr {round(($latest - $arrival) / $pair_delay)}]
+            if {$latest - $arrival <= $tolerance || $count < 1} continue
+            for {set n 0} {$n < $count} {incr n} { add_pair clock_pin_[$inst getName]/A clock_pin_[$inst getName]_delay_ }
+            incr added $count
+        }
+    }
+    return $added
 }

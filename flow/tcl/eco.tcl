@@ -55,6 +55,15 @@ set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
 }
+set pair_delay 14.0                   ;# ps, one INVx2 pair at SS on extracted wires
+set count [balance_partition_pins $partitions 5.0 $pair_delay]
+puts "ECO partition pins: $count pairs ahead of the early pin inverters"
+foreach inst [$block getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^clock_tap_[0-9]+$} $tap]} continue
+    set count [balance_leaves $tap 7.0 $pair_delay]
+    puts "ECO $tap: $count pairs at its early leaves"
+}
 set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
 foreach inst [$block getInsts] {
     set tap [$inst getName]
