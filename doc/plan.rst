@@ -361,7 +361,9 @@ from the centre to lane 0 or lane 7). Every driver of the trunk and the tree
 is an SLVT inverter (INVx13), and every path from the mux to a partition pin
 passes an even number of them, so that the rising and falling edges arrive
 together. A buffer passes its falling edge more slowly, and the falling edge
-matters at the lockup latches, which open on it.
+matters at the lockup latches, which open on it. Each inverter of the tree
+drives one direction: two stand beside the centre, one for each half, and
+two at each quarter, one for each eighth.
 
 Each eighth net drives four inverters of the same kind: one beside each of its
 two partition pins, and one region driver in the band beside each pin. Every
@@ -374,7 +376,10 @@ partitions' registers, which launch and capture across the partition pins
 and the banks. The pins' arrival plus the lane's own mean insertion
 (clock_insertion.tcl from the lane's run) gives that arrival. The chains are
 set on placement estimates in the tree stage, again on global-route wires,
-and a last time on extracted wires in the first ECO round after routing.
+and a last time on extracted wires in the first ECO round. Before the taps
+are set, the early leaves of each region tree take pairs up to its latest
+leaf, and in the ECO round the early partition pins take pairs ahead of
+their pin inverters up to the latest pin.
 
 Budget
 ^^^^^^

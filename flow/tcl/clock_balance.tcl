@@ -247,9 +247,10 @@ proc mean_arrival {pins} {
 
 # Delays each group that is early against the tap's latest group, at the
 # driver's input for a pure group and at each clock pin otherwise.
-proc balance_leaves {tap tolerance pair_delay} {
+proc balance_leaves {tap tolerance pair_delay {refresh {}}} {
     set added 0
     for {set round 0} {$round < 2} {incr round} {
+        uplevel #0 $refresh
         set groups [tree_groups $tap]
         set means [lmap group $groups { mean_arrival [lindex $group 1] }]
         set latest [tcl::mathfunc::max {*}$means]

@@ -105,7 +105,7 @@ lassign [location $mux_iterm] mux_x mux_y
 set run [expr {$mux_x - $centre}]
 set length [expr {$run + $mux_y - $band_y}]
 set segments [expr {int(ceil($length / ($trunk_step * $dbu)))}]
-if {$segments % 2} { incr segments }
+if {$segments % 2 == 0} { incr segments }
 set points [list [list $mux_x $mux_y]]
 for {set segment 1} {$segment < $segments} {incr segment} {
     set along [expr {$length * $segment / $segments}]
@@ -129,18 +129,23 @@ lappend trunk_nets $centre_net
 puts "TRUNK [llength $points] inverters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$band_y / $dbu}]) um"
 
 # BALANCED TREE TO THE PARTITIONS
-# Each partition pin has an inverter of its own beside it, and a second one of
-# the same kind on the same eighth net, the region driver, starts the clock of
-# every top sink in that partition's column. Each eighth net has the same four
-# loads, so every partition pin and every region driver sits at the same level
-# of the tree. The far taps of top-route-9 hung on two eighth nets and made
-# lanes 3 to 5 late by 17 to 32 ps.
+# Each inverter of the tree drives one direction: two beside the centre, one
+# for each half, and two at each quarter, one for each eighth. A quarter
+# inverter that drove both of its eighths, 158 um of wire from the middle,
+# took 87 to 94 ps (top-route-10). Each partition pin has an inverter of its
+# own beside it, and a second one of the same kind on the same eighth net,
+# the region driver, starts the clock of every top sink in that partition's
+# column, so that every eighth net has the same four loads. From the mux to
+# a partition pin there are the trunk's inverters, the centre, a half, a
+# quarter, an eighth and a pin inverter, an even count.
 set region_nets {}
 for {set half 0} {$half < 2} {incr half} {
-    set quarter_net [add_buffer $trunk_inverter clock_quarter_$half $centre_net [lindex $quarters $half] $band_y]
-    lappend trunk_nets $quarter_net
+    set half_net [add_buffer $trunk_inverter clock_half_$half $centre_net $centre $band_y]
+    lappend trunk_nets $half_net
     for {set pair 0} {$pair < 2} {incr pair} {
         set eighth [expr {2 * $half + $pair}]
+        set quarter_net [add_buffer $trunk_inverter clock_quarter_$eighth $half_net [lindex $quarters $half] $band_y]
+        lappend trunk_nets $quarter_net
         set eighth_net [add_buffer $trunk_inverter clock_eighth_$eighth $quarter_net [lindex $eighths $eighth] $band_y]
         lappend trunk_nets $eighth_net
         foreach lane [list [expr {2 * $eighth}] [expr {2 * $eighth + 1}]] {
@@ -306,6 +311,10 @@ proc placed_tree_mean {tap} {
     detailed_placement
     estimate_parasitics -placement
     return [tree_mean_arrival $tap]
+}
+foreach tap $region_taps {
+    set count [balance_leaves $tap 7.0 14.0 {detailed_placement; estimate_parasitics -placement}]
+    puts "TRUNK $tap: $count pairs at its early leaves"
 }
 set target [partition_registers $partitions $partition_insertion_ps]
 foreach tap $region_taps {
