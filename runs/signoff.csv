@@ -8,7 +8,7 @@ dps_lane,exceptions,13
 dps_lane,hold_slack_ns,0.007192
 dps_lane,max_delays_ns,0.8
 dps_lane,period_ns,1
-dps_lane,power_mw,7.571
+dps_lane,power_mw,12.3648
 dps_lane,setup_slack_ns,0.031265
 dps_lane,synth_cells,25225
 dps_lane,timed_endpoints,21904

@@ -1,4 +1,4 @@
-# The top's tree rebalanced on global-route parasitics, and slew and hold
+# The AHB tap rebalanced on global-route parasitics, and slew and hold
 # repaired once more, ahead of detailed routing.
 source $::env(PROJECT_DIR)/flow/horcajo_dps/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
@@ -34,8 +34,6 @@ report_state BEFORE
 detailed_placement
 
 # AHB BALANCE
-# The AHB tap goes first, while the parasitics are still those of the global
-# route: the pairs below are made in the database directly.
 proc insertion_from {clock mux_pin} {
     return [expr {[mean_clock_arrival $clock slow] - [pin_arrival $mux_pin $clock]}]
 }
@@ -46,36 +44,10 @@ set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list insertion_from h
 puts [format "BALANCE from the muxes: core registers %.1f ps, AHB registers %.1f ps, AHB tap %+d delay buffers" \
     $target [insertion_from hclk $ahb_mux] $count]
 
-# CLOCK BALANCE
-# The tree was balanced on placement estimates. Here each region tap and each
-# SRAM is moved to the partitions' registers on routed wires, its inverter
-# pairs going or coming in either direction.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
-}
-set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
-foreach inst [$block getInsts] {
-    set tap [$inst getName]
-    if {![regexp {^clock_tap_[0-9]+$} $tap]} continue
-    set count [balance_pairs $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance]
-    puts [format "BALANCE %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
-        $tap [tree_mean_arrival $tap] $target $count]
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
-    set name [string map {/ _} [$inst getName]]
-    set pin [$inst getName]/clk
-    set count [balance_pairs $pin clock_${name}_delay_ [list pin_arrival $pin] $target $balance_tolerance]
-    puts [format "BALANCE %s clocked at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
-        [$inst getName] [pin_arrival $pin] $target $count]
-}
-
-# The new pairs get their guides before the repairs read the wires.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# The region taps and the SRAMs keep the chains of the tree stage here, and
+# the first ECO round sets them again on extracted wires. Pairs made in the
+# database directly leave the global-route parasitics inconsistent for the
+# repairs below (EST-0104).
 
 # SLEW AND HOLD
 # The test mode input is freed while wires are repaired, as in the flow.

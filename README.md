@@ -69,7 +69,7 @@ estimates.
 | mutants, horcajo_dps | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top-route-9 |
 | mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20, by the lane testbench alone | mutants-3 |
 | coverage | 90% of lines and branches | 96.3% and 95.1% at the top; 97.4% and 96.7% at the lane, by the lane testbench alone | top-route-9, mutants-3 |
-| power | reported | lane 7.57 mW, top 112.3 mW on the workload at TT | lane-route-4, top-route-9 |
+| power | reported | lane 12.36 mW on the lane testbench's random run (7.57 mW on the top's workload at lane 0 in lane-route-4), top 112.3 mW on the workload at TT | lane-signoff-2, top-route-9 |
 | scan chains shift | every chain | lane 4 of 4, top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane on lane-route-4, scan-shift-top on top-route-9 |
 | no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane on lane-route-4, four-state-top on top-route-9 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 22 files, each loaded at SS and FF (views-load passed) | views/MANIFEST.rst, top-route-9 |
