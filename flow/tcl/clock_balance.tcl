@@ -112,7 +112,9 @@ proc add_pair {load_pin prefix} {
     set iterm [load_iterm $load_pin]
     set input [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set name ${prefix}[incr ::balance_serial]
+    # Serials restart in every stage, so a name may be taken already.
+    while {[$block findInst ${prefix}[incr ::balance_serial]_a] ne "NULL"} {}
+    set name ${prefix}$::balance_serial
     set first [odb::dbInst_create $block [$db findMaster $::pair_cell] ${name}_a]
     set second [odb::dbInst_create $block [$db findMaster $::pair_cell] ${name}_b]
     set middle [odb::dbNet_create $block ${name}_mid]

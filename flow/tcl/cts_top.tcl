@@ -193,23 +193,48 @@ foreach iterm $local_sinks {
     }
     dict lappend region_sinks $nearest $iterm
 }
-set tree_nets {}
-set region_taps {}
-dict for {lane sinks} $region_sinks {
+# A sink more than far_radius from its region's centroid goes to a tap of
+# its own group, on a grid of far_grid, fed from the same region driver. Two
+# reset synchronizer registers at the north edge stretched one branch of
+# region 4's tree over 95 um, and its leaves came 60 to 90 ps late
+# (top-route-10).
+proc centroid {iterms} {
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm $sinks {
+    foreach iterm $iterms {
         lassign [location $iterm] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set tap_net [add_buffer $local_buffer clock_tap_$lane [lindex $region_nets $lane] \
-        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-    foreach iterm $sinks { $iterm connect $tap_net }
-    lappend tree_nets [$tap_net getName]
-    lappend region_taps clock_tap_$lane
-    puts [format "TRUNK region %d: %d sinks, tap at (%.1f, %.1f) um" $lane [llength $sinks] \
-        [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}]]
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+set far_radius 60.0
+set far_grid 40.0
+set tree_nets {}
+set region_taps {}
+dict for {lane sinks} $region_sinks {
+    lassign [centroid $sinks] centre_x centre_y
+    set groups [dict create 0 {}]
+    foreach iterm $sinks {
+        lassign [location $iterm] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) <= $far_radius * $dbu} {
+            dict lappend groups 0 $iterm
+        } else {
+            dict lappend groups [list [expr {int($x / ($far_grid * $dbu))}] [expr {int($y / ($far_grid * $dbu))}]] $iterm
+        }
+    }
+    set index 0
+    dict for {key group} $groups {
+        if {![llength $group]} continue
+        set name [expr {$index ? "clock_tap_${lane}_$index" : "clock_tap_$lane"}]
+        lassign [centroid $group] x y
+        set tap_net [add_buffer $local_buffer $name [lindex $region_nets $lane] $x $y]
+        foreach iterm $group { $iterm connect $tap_net }
+        lappend tree_nets [$tap_net getName]
+        lappend region_taps $name
+        puts [format "TRUNK region %d: %s for %d sinks at (%.1f, %.1f) um" $lane $name [llength $group] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr index
+    }
 }
 
 # AHB TREE

@@ -60,14 +60,14 @@ set count [balance_partition_pins $partitions 5.0 $pair_delay]
 puts "ECO partition pins: $count pairs ahead of the early pin inverters"
 foreach inst [$block getInsts] {
     set tap [$inst getName]
-    if {![regexp {^clock_tap_[0-9]+$} $tap]} continue
+    if {![regexp {^clock_tap_[0-9]+(_[0-9]+)?$} $tap]} continue
     set count [balance_leaves $tap 7.0 $pair_delay]
     puts "ECO $tap: $count pairs at its early leaves"
 }
 set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
 foreach inst [$block getInsts] {
     set tap [$inst getName]
-    if {![regexp {^clock_tap_[0-9]+$} $tap]} continue
+    if {![regexp {^clock_tap_[0-9]+(_[0-9]+)?$} $tap]} continue
     set count [balance_pairs $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance]
     puts [format "ECO %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
         $tap [tree_mean_arrival $tap] $target $count]
