@@ -433,6 +433,32 @@ tree would take only 1 ps of derate off the skew for each 10 ps it saves.
 Our own flat clock script checks these figures over top and partition
 registers, because the sign-off command counts only the top's own registers.
 
+Measured at detailed routing in top-route-10 (flat, SS, the flow's own
+extraction):
+
+============================== ============== ======================
+stage                          budget         measured
+============================== ============== ======================
+port to the centre inverter    185 ps         184.3 to 192.6 ps
+centre to the partition pins   110 ps         164 to 191 ps
+spread of the partition pins   10 ps          25 to 41 ps
+falling edge after the rising  10 ps          -10 to +2 ps
+edge at the pins
+top registers against the      +/-10 ps       up to 122 ps within one
+partitions' mean                              region's tree
+insertion                      495 ps         584.5 ps
+skew                           81 ps          134.9 ps
+============================== ============== ======================
+
+The inverters keep both edges together, and the trunk keeps its share. The
+tree from the centre to the pins does not: one inverter a direction (the
+second form) came out as slow as one driving both directions, and a 160 nm
+trunk was slower still. With the pins at 164 to 191 ps after the centre and
+the partitions' own 30 ps spread, the partitions' registers alone give
+about 100 ps of skew. This stage stays the one to shrink, together with the
+region trees, whose leaves the tree builder left up to 122 ps apart where a
+few sinks stood far from the rest.
+
 rx_clkN
 ~~~~~~~
 

@@ -1,5 +1,5 @@
 lane-signoff-2: lane-route-4 signed off again with the lane testbench as its own bench
-====================================================================================
+======================================================================================
 
 The lane's own bench is now the lane testbench (mutants-3), so dps_lane's
 sign-off was run again on the databases of lane-route-4, unchanged, at

@@ -55,3 +55,65 @@ The 160 nm trunk used the layers' next legal width on M6 and M7 (80 nm
 spacing) for every trunk and tree net. It was not faster: the east half came
 later than at minimum width, and the partition pins spread over 41 ps. It is
 not kept, and the trunk stays at minimum width with double spacing.
+
+Full flow on the new lane view
+------------------------------
+
+The layout with the new lane view (last column above) was taken through the
+ECO rounds, the flat repair round and GDS (``make top-final``, 8 threads),
+with the first form of the tree (one inverter driving both directions at
+each node) and the ECO clock balance of commit c4dc40d. The flow was that
+of commit 01b7920 with eco.tcl and clock_balance.tcl of c4dc40d.
+
+==================================== ============== ==================
+step                                 top-route-9    this run
+==================================== ============== ==================
+first ECO round: pairs at early      \-             8 at partition
+pins and leaves                                     pins, 229 at
+                                                    leaves
+cells added, functional round (5_3)  11             588
+cells added, shift round (5_4)       81             292
+setup, hold before the final round   -85.0, -3.1    -81.9, -71.1
+final round (5_5)                    45 added       184 added
+flat repair round (5_6): paths under 66, 37 cells   6, 5 cells
+the margins, cells added
+setup, hold in the final report      +0.9, +10.8    -6.3, -16.8
+detailed route, last pass            0              0
+==================================== ============== ==================
+
+The new view did what lane-view-1 expected of it: the flat round found 6
+paths under its margins where top-route-9's found 66, and added 5 cells.
+
+The clock did not hold its balance through the ECO rounds. Read flat on
+the flow's extraction of the final database, core_clk reaches 670.0 ps with
+148.8 ps of skew.
+
+=============================== ========== ============== =============
+sink group                      sinks      earliest (ps)  latest (ps)
+=============================== ========== ============== =============
+partition registers, lanes 0    39,792     437.0          591.8
+to 7
+top registers, regions 1, 2,    157        462.5          593.2
+5 to 7
+top registers, region 3         747        462.4          612.1
+top registers, region 4         591        433.3          670.0
+SRAM clock pins                 9          463.7          590.5
+=============================== ========== ============== =============
+
+Earliest is the early arrival and latest the late one, as the flat clock
+script takes them. The latest sink is scan_lockup_1 in region 4.
+
+Three things undid the balance of the first ECO round.
+
+- The final round's clock slew repair took the inverter pairs that the
+  balance had put ahead of ten leaves of region 4 for clock pins, and moved
+  them behind a copy of the branch buffer. The 134 registers behind it came
+  45 ps late (clock_slew_final_1, 634 to 643 ps). The repair now leaves the
+  inputs of buffers and inverters alone.
+- Region 4's tree still had its slow branch: two reset synchronizer
+  registers at the north edge stretched one branch buffer's net over 95 um.
+  The third form of the tree gives sinks far from their region's centroid
+  taps of their own.
+- A pair ahead of a pin inverter changes the pins of its eighth net, so the
+  ECO route routed those nets again, and the pins came out 22 ps apart
+  (367.8 to 389.9 ps) after they had been brought within 5 ps.

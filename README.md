@@ -14,14 +14,23 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 The design is not signed off. Both levels are routed to GDS with no router
 violation and have had a full sign-off run in both modes and at three corners
 (runs/lane-route-4.rst, runs/top-route-9.rst). dps_lane is open on its mutant
-bar alone. horcajo_dps passes every check but levels, which is open on the
-lane's mutant row; its setup margin at SS is +0.2 ps. Flat timing across
-both levels passes in both modes at SS and FF since top-route-9, whose last
-stage repairs the top against flat timing at the partition pins. The largest
-miss is the core clock across the levels: flat, its insertion is 684 ps and
-its skew 222 ps against 595 ps and 100 ps, after three layouts that each
-removed one cause. Each open item is listed with its figure in
-signoff/pending.
+bar alone (runs/lane-signoff-2.rst). horcajo_dps passes every check but
+levels, which is open on the lane's mutant row; its setup margin at SS is
++0.2 ps. Flat timing across both levels passes in both modes at SS and FF
+since top-route-9, whose last stage repairs the top against flat timing at
+the partition pins. The largest miss is the core clock across the levels:
+flat, its insertion is 684 ps and its skew 222 ps against 595 ps and 100 ps
+in top-route-9. Each open item is listed with its figure in signoff/pending.
+
+The flow at this commit is not the one that built top-route-9. It has the
+fourth form of the top's clock tree (an inverter trunk and tree, region taps
+and inverter-pair chains balanced on extracted wires, doc/plan.rst) and the
+lane's new timing view (runs/lane-view-1.rst), and the lane testbench is the
+lane's own bench. The lane's databases are unchanged and signed off again
+on the new bench (lane-signoff-2). The top has not yet been taken through
+sign-off on this flow. Its trials (runs/top-route-10.rst) brought core_clk to
+584.5 ps and 134.9 ps at detailed routing, and to 670.0 ps and 148.8 ps
+after the ECO rounds of the first form, whose causes the flow now removes.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
 rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
@@ -50,11 +59,11 @@ estimates.
 | core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | +0.2 ps (SS), +172 ps (FF); flat +3.8 ps (SS) | top-route-9, flat-timing |
 | hold, horcajo_dps, func | >= 0 at every corner | +29.2 ps (SS), +19.8 ps (TT), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
 | hold, horcajo_dps, shift | >= 0 | +29.2 ps (SS), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
-| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps | flat-clocks on top-route-9 |
-| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6) | flat-clocks on top-route-9 |
+| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps; 584.5 ps at detailed routing in a trial of the fourth tree, not signed off | flat-clocks on top-route-9; top-route-10 |
+| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6); 134.9 ps at detailed routing in a trial of the fourth tree, not signed off | flat-clocks on top-route-9; top-route-10 |
 | rx_clk insertion and skew | under 350 ps, under 80 ps | 145.6 to 147.6 ps, 24.9 to 25.1 ps in every lane | flat-clocks on top-route-9 |
 | Gray buses | delay under 800 ps, skew under 150 ps | 127.4 ps and 40.5 ps at worst (SS); 66.1 and 20.4 ps (FF) | doc/gray_buses.rst, top-route-9 |
-| static IR drop | 3% per rail, 1.0% in the lane | lane 0.38% VSS, 0.33% VDD; top 1.92% from its 27 bumps (limit 2%; 1.62% VSS in top-route-7); 2.25% for both levels (VDD) | lane-route-4, top-route-9 |
+| static IR drop | 3% per rail, 1.0% in the lane | lane 0.41% VSS and VDD (lane-signoff-2; 0.38% and 0.33% in lane-route-4); top 1.92% from its 27 bumps (limit 2%; 1.62% VSS in top-route-7); 2.25% for both levels (VDD) | lane-route-4, top-route-9 |
 | router violations, DRC, LVS | none | lane 0, 0, pass; top 0, 0 in the 265 of 1,323 windows that the deck ran, pass | lane-route-4, top-route-9 |
 | cells per partition | about 21,000 | 25,225 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-4 |
 | cells of the top | about 10,000 | 8,217 own cells, buffers and ties aside | top-route-6 |
@@ -92,21 +101,19 @@ each run on the routed levels.
 
 Open (signoff/pending lists the sign-off items with their figures):
 
-- the core clock across the levels (684 ps, 222 ps in top-route-9): its
-  lockup latches are late on their falling edge, lanes 3 to 5 are late where
-  two far taps stand 50 um from the trunk and stretch its nets, and the taps were
-  balanced on global-route wires and sit 40 ps after the lanes; three layouts
-  have missed this target, so it stays listed (top-route-6 had the lower
-  insertion, 672 ps)
-- the lane's mutant shortfall of one, with the survivors' reasons
-- the top on the lane's new timing view: `make lane-abstract` now writes
-  checks over transition with the lane's derates and an early arc beside the
-  late one at each output. On top-route-9 it reads the pins between the top's
-  registers and a lane within 5.3 ps of flat timing at the inputs and 8.0 ps
-  at the outputs, where the old view was up to 109 ps optimistic
-  (runs/lane-view-1.rst). Neither
-  level has been rebuilt on it, so top-route-9 still rests on its last stage's
-  repairs against flat timing
+- the core clock across the levels (684 ps, 222 ps in top-route-9): the
+  fourth attempt (top-route-10) made both edges arrive together and gave the
+  top's sinks region taps, and reached 584.5 ps and 134.9 ps at detailed
+  routing. The tree from the band centre to the partition pins still takes
+  164 to 191 ps against the 110 ps of the budget, and that stage with the
+  partitions' own 30 ps spread keeps the skew near 100 ps before the top's
+  sinks are counted
+- the top on this flow: the third form of the tree, the lane's new view and
+  the ECO clock balance have not been through a full layout and sign-off
+  together
+- the lane's mutant shortfall of one, with the survivors' reasons; under the
+  release bars, which count the lane testbench alone, it is the lane's only
+  miss (lane-signoff-2)
 
 ## Building and testing
 
