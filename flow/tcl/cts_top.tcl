@@ -105,7 +105,7 @@ lassign [location $mux_iterm] mux_x mux_y
 set run [expr {$mux_x - $centre}]
 set length [expr {$run + $mux_y - $band_y}]
 set segments [expr {int(ceil($length / ($trunk_step * $dbu)))}]
-if {$segments % 2 == 0} { incr segments }
+if {$segments % 2} { incr segments }
 set points [list [list $mux_x $mux_y]]
 for {set segment 1} {$segment < $segments} {incr segment} {
     set along [expr {$length * $segment / $segments}]
@@ -130,17 +130,23 @@ puts "TRUNK [llength $points] inverters from the mux at ([expr {$mux_x / $dbu}],
 
 # BALANCED TREE TO THE PARTITIONS
 # Each inverter of the tree drives one direction: two beside the centre, one
-# for each half, and two at each quarter, one for each eighth. A quarter
-# inverter that drove both of its eighths, 158 um of wire from the middle,
-# took 87 to 94 ps (top-route-10). Each partition pin has an inverter of its
-# own beside it, and a second one of the same kind on the same eighth net,
-# the region driver, starts the clock of every top sink in that partition's
-# column, so that every eighth net has the same four loads. From the mux to
-# a partition pin there are the trunk's inverters, the centre, a half, a
-# quarter, an eighth and a pin inverter, an even count.
+# for each half, a second one half-way along each half, and two at each
+# quarter, one for each eighth. A quarter inverter that drove both of its
+# eighths, 158 um of wire from the middle, took 87 to 94 ps, and a half
+# inverter that drove 158 um of M6 to one quarter still took 76 to 93 ps,
+# where the trunk's 78 um took 15 to 28 ps (top-route-10). Each partition pin
+# has an inverter of its own beside it, and a second one of the same kind on
+# the same eighth net, the region driver, starts the clock of every top sink
+# in that partition's column, so that every eighth net has the same four
+# loads. From the mux to a partition pin there are the trunk's inverters, the
+# centre, two for the half, a quarter, an eighth and a pin inverter, an even
+# count.
 set region_nets {}
 for {set half 0} {$half < 2} {incr half} {
     set half_net [add_buffer $trunk_inverter clock_half_$half $centre_net $centre $band_y]
+    lappend trunk_nets $half_net
+    set half_net [add_buffer $trunk_inverter clock_middle_$half $half_net \
+        [expr {($centre + [lindex $quarters $half]) / 2}] $band_y]
     lappend trunk_nets $half_net
     for {set pair 0} {$pair < 2} {incr pair} {
         set eighth [expr {2 * $half + $pair}]
