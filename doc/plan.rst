@@ -362,14 +362,17 @@ is an SLVT inverter (INVx13), and every path from the mux to a partition pin
 passes an even number of them, so that the rising and falling edges arrive
 together. A buffer passes its falling edge more slowly, and the falling edge
 matters at the lockup latches, which open on it. Each inverter of the tree
-drives one direction: two stand beside the centre, one for each half, and
-two at each quarter, one for each eighth.
+drives one direction: two stand beside the centre, one for each half, a
+second one stands half-way along each half, and two at each quarter, one for
+each eighth.
 
 Each eighth net drives four inverters of the same kind: one beside each of its
 two partition pins, and one region driver in the band beside each pin. Every
 other core_clk sink joins the region of the nearest partition pin. A region
 has a tap at the centroid of its sinks, fed from its region driver through a
-chain of inverter pairs, and a small tree of its own under the tap. Each SRAM
+chain of inverter pairs, and a small tree of its own under the tap. A sink
+more than 60 um from the centroid goes to a tap of its own group on the same
+region driver, so that no branch of a region's tree reaches far. Each SRAM
 hangs on the region driver of the nearest pin through a band buffer and a
 chain of inverter pairs. Every chain is set so that its sinks arrive with the
 partitions' registers, which launch and capture across the partition pins
