@@ -117,3 +117,38 @@ Three things undid the balance of the first ECO round.
 - A pair ahead of a pin inverter changes the pins of its eighth net, so the
   ECO route routed those nets again, and the pins came out 22 ps apart
   (367.8 to 389.9 ps) after they had been brought within 5 ps.
+
+Sign-off of the trial
+---------------------
+
+``signoff run signoff/horcajo_dps.toml -j 6`` on this database, with the
+lane's sign-off of lane-signoff-2 beside it, was not a pass, as the figures
+above foretold. It passed bench, crossings, placement, parasitics, corners,
+grid, coverage, power, equiv, constrained, exceptions, sdc, rtl, lvs,
+macros, gatesim (24 of 24), routing, mutants and drc (0 markers outside the
+rules that stock blocks break too), and read SIGNOFF FAIL with 24 passed,
+failed: ir, slack, clocks, electrical and record (its figures were not
+recorded), and open: levels. The failures:
+
+- slack: setup -6.3 ps at SS into u_coef/access_addr[5] (one endpoint), hold
+  -18.2 ps at FF from m_axis_tready into u_merge/m_axis_tdata[16] (12
+  endpoints), and shift-mode setup -55.4 ps from hresetn into
+  u_ahb_regs/staging[127] (52 endpoints)
+- electrical: two pins of u_coef at 333.4 and 322.7 ps of slew (limit 320)
+- clocks: port skew 54.9 ps (limit 50), the core reset synchronizer at
+  599.7 ps against the ports' mean of 544.8 ps, in region 4's slow branch
+- ir: VDD 2.09% at the table (limit 2%), 1.92% in top-route-9
+
+The port registers of the stream and the reset synchronizer sit in region 4,
+whose tree the final round's slew repair pulled apart. These misses are
+those of the first form's clock and are not carried into the flow.
+
+Not done
+--------
+
+- The third form of the tree (far sinks on taps of their own, the band
+  tree's half-way inverters, the slew repair that leaves inverter inputs
+  alone) has not been through the ECO rounds or sign-off.
+- The own checks were not run on the trial's sign-off outputs; the flat
+  clock figures above are the flat clock script on the flow's extraction.
+- ``make signoff`` was not run on this flow.
