@@ -30,23 +30,8 @@ proc partition_registers {partitions insertion} {
 # Mean arrival at the sinks of a tap's tree: the clock pins below its output
 # through buffers and inverters, clock gates included as sinks.
 proc tree_sinks {tap} {
-    set block [ord::get_db_block]
-    set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
     set sinks {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                # The tree builder's dummy loads drive nothing.
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} { lappend nets $output }
-            } else {
-                lappend sinks [iterm_name $iterm]
-            }
-        }
-    }
+    foreach group [tree_groups $tap] { lappend sinks {*}[lindex $group 1] }
     return $sinks
 }
 
