@@ -66,6 +66,7 @@ Records:
 - top-route-9.rst: a last repair round against flat timing at the partition pins, and the clock slew fix that splits a leaf buffer; flat timing passes
 - make-signoff-3.rst: make signoff from a clean checkout of eb3380b, which rebuilt lane-route-4 and top-route-9 figure for figure
 - lane-view-1.rst: the lane's timing view over transition with its derates and early output arcs, read against flat timing on top-route-9 (no rebuild)
+- release-bars-1.rst: both levels under the release bars, on the databases of record
 - lane-signoff-2.rst: lane-route-4 signed off again with the lane testbench as its own bench, and the lane's release bars
 - top-route-10.rst: the inverter tree with region taps, trials at detailed routing and the full flow on the new lane view
 - mutants-3.rst: the lane's survivors against error and mode-change inputs, and the lane testbench as the lane's own bench
