@@ -21,6 +21,9 @@ since top-route-9, whose last stage repairs the top against flat timing at
 the partition pins. The largest miss is the core clock across the levels:
 flat, its insertion is 684 ps and its skew 222 ps against 595 ps and 100 ps
 in top-route-9. Each open item is listed with its figure in signoff/pending.
+Under the release bars, which count each design's own bench alone, each
+level misses one bar: the lane its mutants (25 of 30 by the lane testbench)
+and the top its levels row, which follows from it (runs/release-bars-1.rst).
 
 The flow at this commit is not the one that built top-route-9. It has the
 fourth form of the top's clock tree (an inverter trunk and tree, region taps
