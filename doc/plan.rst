@@ -460,7 +460,12 @@ trunk was slower still. With the pins at 164 to 191 ps after the centre and
 the partitions' own 30 ps spread, the partitions' registers alone give
 about 100 ps of skew. This stage stays the one to shrink, together with the
 region trees, whose leaves the tree builder left up to 122 ps apart where a
-few sinks stood far from the rest.
+few sinks stood far from the rest. In the third form the far sinks' own taps
+brought that region to 42 ps, but the half-way inverters did not shorten the
+band tree: on the band, 79 um of M6 takes 31 to 48 ps a stage, against 15 to
+28 ps for 78 um of the trunk along the north edge, since the band carries
+every bus between the partitions and the banks. The next layout has to give
+the tree's horizontal runs a quieter route, or move them off the band.
 
 rx_clkN
 ~~~~~~~

@@ -118,6 +118,33 @@ Three things undid the balance of the first ECO round.
   ECO route routed those nets again, and the pins came out 22 ps apart
   (367.8 to 389.9 ps) after they had been brought within 5 ps.
 
+Third form at detailed routing
+------------------------------
+
+The third form (commit 698945b: far sinks on taps of their own, half-way
+inverters in the band tree, leaves balanced in the tree stage) was routed
+on the new lane view and read the same way, before any ECO round.
+
+============================ ============== ==============
+figure                       first form     third form
+============================ ============== ==============
+core_clk insertion           626.5 ps       597.1 ps
+core_clk skew                132.9 ps       163.0 ps
+centre to partition pins     144 to 173 ps  138 to 189 ps
+partition pins (late)        336.5 to 365.1 322.5 to 373.0
+top registers (late)         504.1 to 626.5 532.4 to 597.1
+region 4 tree (late)         504.1 to 626.5 532.4 to 574.7
+============================ ============== ==============
+
+The far taps took region 4's slow branch away: its tree now spans 42 ps
+where it spanned 122 ps. The half-way inverters did not shorten the band
+tree. On the band, 79 um of M6 takes 31 to 48 ps a stage, where 78 um of the
+trunk's M6 along the north edge takes 15 to 28 ps, and lanes 2 and 3 again
+came last behind their eighth net, so the pins spread over 50 ps and set
+the skew. The wires of the band tree, and not the drivers, are now the
+stage to work on: the band carries every bus between the partitions and the
+banks. The ECO rounds of this form were not run.
+
 Sign-off of the trial
 ---------------------
 
@@ -146,9 +173,9 @@ those of the first form's clock and are not carried into the flow.
 Not done
 --------
 
-- The third form of the tree (far sinks on taps of their own, the band
-  tree's half-way inverters, the slew repair that leaves inverter inputs
-  alone) has not been through the ECO rounds or sign-off.
+- The third form of the tree has been read at detailed routing only. Its ECO
+  rounds, with the slew repair that leaves inverter inputs alone, and its
+  sign-off were not run.
 - The own checks were not run on the trial's sign-off outputs; the flat
   clock figures above are the flat clock script on the flow's extraction.
 - ``make signoff`` was not run on this flow.
