@@ -33,7 +33,9 @@ lane's own bench. The lane's databases are unchanged and signed off again
 on the new bench (lane-signoff-2). The top has not yet been taken through
 sign-off on this flow. Its trials (runs/top-route-10.rst) brought core_clk to
 584.5 ps and 134.9 ps at detailed routing, and to 670.0 ps and 148.8 ps
-after the ECO rounds of the first form, whose causes the flow now removes.
+after the ECO rounds of the first form. The third form, which the flow now
+builds, read 597.1 ps and 163.0 ps at detailed routing, before its ECO
+rounds.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
 rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
@@ -108,7 +110,8 @@ Open (signoff/pending lists the sign-off items with their figures):
   fourth attempt (top-route-10) made both edges arrive together and gave the
   top's sinks region taps, and reached 584.5 ps and 134.9 ps at detailed
   routing. The tree from the band centre to the partition pins still takes
-  164 to 191 ps against the 110 ps of the budget, and that stage with the
+  138 to 191 ps against the 110 ps of the budget, because its wires on the
+  band are twice as slow as the trunk's, and that stage with the
   partitions' own 30 ps spread keeps the skew near 100 ps before the top's
   sinks are counted
 - the top on this flow: the third form of the tree, the lane's new view and
