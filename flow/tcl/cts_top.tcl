@@ -78,6 +78,39 @@ foreach inst [$block getInsts] {
 }
 set band_y [expr {($partition_top + $bank_bottom) / 2}]
 
+# TREE LINE
+# The inverters of the tree from the centre to the eighths stand on a line
+# above the banks' lower edge, in the top's rows between the banks, and not on
+# the band. On the band the router took every one of these nets up to free M6
+# tracks 19 um north over the banks and down again, so each stage of 79 um of
+# M6 carried 37 um of M5 as well and took 31 to 48 ps, against 15 to 28 ps
+# for the trunk's 78 um (top-route-10). On this line the M6 run starts at the
+# driver, and one drop to the partition pins is left on each eighth net.
+# The quarters and eighths stand on a second line, tree_line_step north of
+# the first, since the net from a quarter to its inner eighth runs back over
+# the span of the net from the middle to that quarter. On one line the two
+# nets met in the same rows, and the router took one of them 15 um north and
+# back (middle_1 and quarter_3 in top-route-11).
+set tree_y [expr {$bank_bottom + round($tree_above_banks * $dbu)}]
+set outer_y [expr {$tree_y + round($tree_line_step * $dbu)}]
+set bank_spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= $outer_y && [$box yMax] >= $tree_y} {
+        lappend bank_spans [list [expr {[$box xMin] - round($macro_halo * $dbu)}] [expr {[$box xMax] + round($macro_halo * $dbu)}]]
+    }
+}
+proc tree_point {x} {
+    foreach span $::bank_spans {
+        lassign $span low high
+        if {$x >= $low && $x <= $high} {
+            error "CHECK tree point at x [expr {$x / $::dbu}] um falls on a memory at the tree line"
+        }
+    }
+    return $x
+}
+
 # TREE POINTS
 # Eighths between the pins of each pair of partitions, quarters between the
 # eighths, and the centre between the quarters.
@@ -103,7 +136,7 @@ foreach iterm [$root_net getITerms] {
 }
 lassign [location $mux_iterm] mux_x mux_y
 set run [expr {$mux_x - $centre}]
-set length [expr {$run + $mux_y - $band_y}]
+set length [expr {$run + $mux_y - $tree_y}]
 set segments [expr {int(ceil($length / ($trunk_step * $dbu)))}]
 if {$segments % 2} { incr segments }
 set points [list [list $mux_x $mux_y]]
@@ -124,9 +157,9 @@ foreach point $points {
     lappend trunk_nets $net
     incr index
 }
-set centre_net [add_buffer $trunk_inverter clock_trunk_centre $net $centre $band_y]
+set centre_net [add_buffer $trunk_inverter clock_trunk_centre $net [tree_point $centre] $tree_y]
 lappend trunk_nets $centre_net
-puts "TRUNK [llength $points] inverters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$band_y / $dbu}]) um"
+puts "TRUNK [llength $points] inverters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$tree_y / $dbu}]) um"
 
 # BALANCED TREE TO THE PARTITIONS
 # Each inverter of the tree drives one direction: two beside the centre, one
@@ -143,16 +176,16 @@ puts "TRUNK [llength $points] inverters from the mux at ([expr {$mux_x / $dbu}],
 # count.
 set region_nets {}
 for {set half 0} {$half < 2} {incr half} {
-    set half_net [add_buffer $trunk_inverter clock_half_$half $centre_net $centre $band_y]
+    set half_net [add_buffer $trunk_inverter clock_half_$half $centre_net $centre $tree_y]
     lappend trunk_nets $half_net
     set half_net [add_buffer $trunk_inverter clock_middle_$half $half_net \
-        [expr {($centre + [lindex $quarters $half]) / 2}] $band_y]
+        [tree_point [expr {($centre + [lindex $quarters $half]) / 2}]] $tree_y]
     lappend trunk_nets $half_net
     for {set pair 0} {$pair < 2} {incr pair} {
         set eighth [expr {2 * $half + $pair}]
-        set quarter_net [add_buffer $trunk_inverter clock_quarter_$eighth $half_net [lindex $quarters $half] $band_y]
+        set quarter_net [add_buffer $trunk_inverter clock_quarter_$eighth $half_net [tree_point [lindex $quarters $half]] $outer_y]
         lappend trunk_nets $quarter_net
-        set eighth_net [add_buffer $trunk_inverter clock_eighth_$eighth $quarter_net [lindex $eighths $eighth] $band_y]
+        set eighth_net [add_buffer $trunk_inverter clock_eighth_$eighth $quarter_net [tree_point [lindex $eighths $eighth]] $outer_y]
         lappend trunk_nets $eighth_net
         foreach lane [list [expr {2 * $eighth}] [expr {2 * $eighth + 1}]] {
             set partition [lindex $partitions $lane]
