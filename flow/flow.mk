@@ -205,8 +205,8 @@ top-final: top-route
 	    $(TOP)/5_route.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/clock_balance.tcl $(TCL)/eco.tcl
 	@$(STAGE) $(TOP)/5_4_eco_route.odb "$(call openroad_stage,horcajo_dps,eco_route.tcl,5_4_eco_route,$(TOP_ENV) INPUT=5_3_eco.odb OUTPUT=5_4_eco_route.odb SDC=$(TOP_SHIFT_SDC))" \
 	    $(TOP)/5_3_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_route.tcl
-	@$(STAGE) $(TOP)/5_5_eco_final.odb "$(call openroad_stage,horcajo_dps,eco_final.tcl,5_5_eco_final,$(TOP_ENV) INPUT=5_4_eco_route.odb OUTPUT=5_5_eco_final.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_4_eco_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_final.tcl
+	@$(STAGE) $(TOP)/5_5_eco_final.odb "$(call openroad_stage,horcajo_dps,eco_final.tcl,5_5_eco_final,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=5_4_eco_route.odb OUTPUT=5_5_eco_final.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_4_eco_route.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/clock_balance.tcl $(TCL)/eco_final.tcl
 	@$(STAGE) $(TOP)/5_6_flat_eco.odb "cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(TOP_ENV) $(FLAT_ECO_ENV) \
 	        sh $(PROJECT_DIR)/flow/flat_eco.sh > logs/5_6_flat_eco.log 2>&1 || { tail -30 logs/5_6_flat_eco.log; exit 1; }" \
 	    $(TOP)/5_5_eco_final.odb $(LANE)/6_final.v $(LANE)/dps_lane.spef $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SHIFT_SDC) \

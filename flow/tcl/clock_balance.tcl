@@ -271,3 +271,41 @@ proc balance_partition_pins {partitions tolerance pair_delay} {
     }
     return $added
 }
+
+# Sets inverter pairs on extracted wires: the early partition pins up to the
+# latest one, the early leaves of each region tree up to its latest leaf, and
+# then each region tap and each SRAM to the partitions' registers, the pins'
+# arrival plus the partition's own insertion.
+proc balance_clock_sinks {block partition_master insertion pair_delay tolerance label} {
+    set partitions {}
+    set taps {}
+    set memories {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq $partition_master} {
+            lappend partitions $inst
+        } elseif {[$master isBlock]} {
+            lappend memories $inst
+        } elseif {[regexp {^clock_tap_[0-9]+(_[0-9]+)?$} [$inst getName]]} {
+            lappend taps [$inst getName]
+        }
+    }
+    set count [balance_partition_pins $partitions 5.0 $pair_delay]
+    puts "$label partition pins: $count pairs ahead of the early pin inverters"
+    foreach tap $taps {
+        set count [balance_leaves $tap 7.0 $pair_delay]
+        puts "$label $tap: $count pairs at its early leaves"
+    }
+    set target [partition_registers $partitions $insertion]
+    foreach tap $taps {
+        set count [balance_pairs $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $tolerance]
+        puts [format "%s %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
+            $label $tap [tree_mean_arrival $tap] $target $count]
+    }
+    foreach inst $memories {
+        set pin [$inst getName]/clk
+        set count [balance_pairs $pin clock_[string map {/ _} [$inst getName]]_delay_ [list pin_arrival $pin] $target $tolerance]
+        puts [format "%s %s clocked at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
+            $label [$inst getName] [pin_arrival $pin] $target $count]
+    }
+}

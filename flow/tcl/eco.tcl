@@ -51,34 +51,8 @@ fix_clock_slew $block $clock_slew_limit $local_buffer clock_slew_
 # Each region tap and each SRAM is balanced once more to the partitions'
 # registers, now on extracted wires. On global-route wires the taps of
 # top-route-8 were set 92 ps later than extraction then read.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
-}
 set pair_delay 14.0                   ;# ps, one INVx2 pair at SS on extracted wires
-set count [balance_partition_pins $partitions 5.0 $pair_delay]
-puts "ECO partition pins: $count pairs ahead of the early pin inverters"
-foreach inst [$block getInsts] {
-    set tap [$inst getName]
-    if {![regexp {^clock_tap_[0-9]+(_[0-9]+)?$} $tap]} continue
-    set count [balance_leaves $tap 7.0 $pair_delay]
-    puts "ECO $tap: $count pairs at its early leaves"
-}
-set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
-foreach inst [$block getInsts] {
-    set tap [$inst getName]
-    if {![regexp {^clock_tap_[0-9]+(_[0-9]+)?$} $tap]} continue
-    set count [balance_pairs $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance]
-    puts [format "ECO %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
-        $tap [tree_mean_arrival $tap] $target $count]
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
-    set pin [$inst getName]/clk
-    set count [balance_pairs $pin clock_[string map {/ _} [$inst getName]]_delay_ [list pin_arrival $pin] $target $balance_tolerance]
-    puts [format "ECO %s clocked at %.1f ps against the partitions' registers at %.1f ps, %+d pairs" \
-        [$inst getName] [pin_arrival $pin] $target $count]
-}
+balance_clock_sinks $block $partition_master $clock_insertion_ps(core_clk) $pair_delay $balance_tolerance ECO
 
 # REPAIRS
 # The test mode input is freed while wires are repaired, as in the flow, and
