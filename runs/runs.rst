@@ -35,6 +35,8 @@ top-route-6    horcajo_dps    sign-off (FAIL)  +1.6      0        -2.1      0   
 top-route-7    horcajo_dps    sign-off (OPEN)  +10.1     0        +3.8      0          0 s.  71,336 um2 with macros
 top-route-8    horcajo_dps    routed (FAIL)    -127.0    -1,594   +12.4     0          0     71,635 um2 with macros
 top-route-9    horcajo_dps    sign-off (OPEN)  +0.2      0        +10.8     0          0 s.  71,338 um2 with macros
+top-route-10   horcajo_dps    sign-off (FAIL)  -6.3      -6.3     -18.2     0          0 s.  2,650 um2 cells, trial
+top-route-11   horcajo_dps    sign-off (FAIL)  -27.6     -225.4   -17.1 sh. 0          0 s.  2,675 um2 cells, trial
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -70,3 +72,4 @@ Records:
 - lane-signoff-2.rst: lane-route-4 signed off again with the lane testbench as its own bench, and the lane's release bars
 - top-route-10.rst: the inverter tree with region taps, trials at detailed routing and the full flow on the new lane view
 - mutants-3.rst: the lane's survivors against error and mode-change inputs, and the lane testbench as the lane's own bench
+- top-route-11.rst: the band tree on lines above the banks, the third form and the first layout through the ECO rounds, and a power grid for the lanes' new power
