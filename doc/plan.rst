@@ -357,7 +357,14 @@ core_clk enters at the northeast corner but its heaviest loads are the eight
 partitions along the south edge. The trunk runs from the clock mux to the
 centre of the band (about 390 um Manhattan), then as a balanced binary tree
 (centre, quarters, eighths) to the eight partition clock pins (about 280 um
-from the centre to lane 0 or lane 7). Every driver of the trunk and the tree
+from the centre to lane 0 or lane 7). The tree's inverters do not stand on
+the band, which carries every bus between the partitions and the banks, but
+in the top's rows between the banks: the centre, the halves and the middles
+on a line 12 um above the banks' lower edge, and the quarters and eighths on
+a second line 4 um north of it, so that the net from a middle to its quarter
+and the net from that quarter back to its inner eighth do not meet in the
+same rows. Each of these nets runs on M6 from its driver, and only the
+eighth nets drop to the band. Every driver of the trunk and the tree
 is an SLVT inverter (INVx13), and every path from the mux to a partition pin
 passes an even number of them, so that the rising and falling edges arrive
 together. A buffer passes its falling edge more slowly, and the falling edge
@@ -379,7 +386,9 @@ partitions' registers, which launch and capture across the partition pins
 and the banks. The pins' arrival plus the lane's own mean insertion
 (clock_insertion.tcl from the lane's run) gives that arrival. The chains are
 set on placement estimates in the tree stage, again on global-route wires,
-and a last time on extracted wires in the first ECO round. Before the taps
+on extracted wires in the first ECO round, and a last time on the extracted
+wires of the full route that follows it, in the last ECO round, whose route
+keeps the guides of every net that the pairs leave alone. Before the taps
 are set, the early leaves of each region tree take pairs up to its latest
 leaf, and in the ECO round the early partition pins take pairs ahead of
 their pin inverters up to the latest pin.
@@ -466,6 +475,19 @@ band tree: on the band, 79 um of M6 takes 31 to 48 ps a stage, against 15 to
 28 ps for 78 um of the trunk along the north edge, since the band carries
 every bus between the partitions and the banks. The next layout has to give
 the tree's horizontal runs a quieter route, or move them off the band.
+
+In top-route-11 the tree stands on a line above the banks. On the west half
+each net then ran on M6 from its driver and the four pins came within
+0.7 ps of each other, 138 ps after the centre (the budget's 110 ps is still
+not met); on the east half the router again took nets north of the line,
+and the east pins came 22 to 38 ps later (38 to 91 ps with a second line).
+Insertion at detailed routing fell to 585.6 ps; skew stayed at 157.1 ps.
+The ECO rounds then undid each balance: every full route moves the tree's
+wires, and the pins, set within 5 ps, stood up to 30 ps apart after the
+next route. The skew that the budget allows needs two things that this
+layout does not have: tracks of the tree's own on the east half, set
+before the signal nets are routed, and tree wires that the ECO rounds'
+routes keep.
 
 rx_clkN
 ~~~~~~~

@@ -26,16 +26,19 @@ level misses one bar: the lane its mutants (25 of 30 by the lane testbench)
 and the top its levels row, which follows from it (runs/release-bars-1.rst).
 
 The flow at this commit is not the one that built top-route-9. It has the
-fourth form of the top's clock tree (an inverter trunk and tree, region taps
-and inverter-pair chains balanced on extracted wires, doc/plan.rst) and the
-lane's new timing view (runs/lane-view-1.rst), and the lane testbench is the
-lane's own bench. The lane's databases are unchanged and signed off again
-on the new bench (lane-signoff-2). The top has not yet been taken through
-sign-off on this flow. Its trials (runs/top-route-10.rst) brought core_clk to
-584.5 ps and 134.9 ps at detailed routing, and to 670.0 ps and 148.8 ps
-after the ECO rounds of the first form. The third form, which the flow now
-builds, read 597.1 ps and 163.0 ps at detailed routing, before its ECO
-rounds.
+fourth form of the top's clock tree (an inverter trunk and tree on two
+lines above the banks, region taps, and inverter-pair chains set on
+extracted wires in the first and in the last ECO round, doc/plan.rst), a
+power grid with M7 straps every 5.4 um and its own grid over the table, and
+the lane's new timing view (runs/lane-view-1.rst); the lane testbench is
+the lane's own bench. The lane's databases are unchanged and signed off
+again on the new bench (lane-signoff-2). No top built by this flow has been
+signed off. Its trials (runs/top-route-10.rst, runs/top-route-11.rst)
+brought core_clk to 584.5 ps and 134.9 ps at detailed routing, and the best
+layout through its ECO rounds and sign-off (top-route-11, the tree on one
+line and the old grid) to 625.0 ps and 144.9 ps, with setup, hold, slew and
+IR misses that top-route-9 does not have. Every full route of the ECO
+rounds moves the tree's wires and undoes the balance of the round before.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
 rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
@@ -64,11 +67,11 @@ estimates.
 | core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | +0.2 ps (SS), +172 ps (FF); flat +3.8 ps (SS) | top-route-9, flat-timing |
 | hold, horcajo_dps, func | >= 0 at every corner | +29.2 ps (SS), +19.8 ps (TT), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
 | hold, horcajo_dps, shift | >= 0 | +29.2 ps (SS), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
-| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps; 584.5 ps at detailed routing in a trial of the fourth tree, not signed off | flat-clocks on top-route-9; top-route-10 |
-| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6); 134.9 ps at detailed routing in a trial of the fourth tree, not signed off | flat-clocks on top-route-9; top-route-10 |
+| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps; fourth tree: 625.0 ps after its ECO rounds (top-route-11, sign-off FAIL), 584.5 ps at detailed routing | flat-clocks on top-route-9 and top-route-11; top-route-10 |
+| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6); fourth tree: 144.9 ps after its ECO rounds (top-route-11, sign-off FAIL), 134.9 ps at detailed routing | flat-clocks on top-route-9 and top-route-11; top-route-10 |
 | rx_clk insertion and skew | under 350 ps, under 80 ps | 145.6 to 147.6 ps, 24.9 to 25.1 ps in every lane | flat-clocks on top-route-9 |
 | Gray buses | delay under 800 ps, skew under 150 ps | 127.4 ps and 40.5 ps at worst (SS); 66.1 and 20.4 ps (FF) | doc/gray_buses.rst, top-route-9 |
-| static IR drop | 3% per rail, 1.0% in the lane | lane 0.41% VSS and VDD (lane-signoff-2; 0.38% and 0.33% in lane-route-4); top 1.92% from its 27 bumps (limit 2%; 1.62% VSS in top-route-7); 2.25% for both levels (VDD) | lane-route-4, top-route-9 |
+| static IR drop | 3% per rail, 1.0% in the lane | lane 0.41% VSS and VDD (lane-signoff-2; 0.38% and 0.33% in lane-route-4); top 1.92% from its 27 bumps (limit 2%; 1.62% VSS in top-route-7); 2.25% for both levels (VDD); with the lanes at their own bench's 12.36 mW the top reads 2.10% (top-route-11, old grid), and the grid of this commit 1.71% by our own drop script on a placed database (an estimate) | lane-route-4, top-route-9, top-route-11 |
 | router violations, DRC, LVS | none | lane 0, 0, pass; top 0, 0 in the 265 of 1,323 windows that the deck ran, pass | lane-route-4, top-route-9 |
 | cells per partition | about 21,000 | 25,225 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-4 |
 | cells of the top | about 10,000 | 8,217 own cells, buffers and ties aside | top-route-6 |
@@ -107,16 +110,25 @@ each run on the routed levels.
 Open (signoff/pending lists the sign-off items with their figures):
 
 - the core clock across the levels (684 ps, 222 ps in top-route-9): the
-  fourth attempt (top-route-10) made both edges arrive together and gave the
-  top's sinks region taps, and reached 584.5 ps and 134.9 ps at detailed
-  routing. The tree from the band centre to the partition pins still takes
-  138 to 191 ps against the 110 ps of the budget, because its wires on the
-  band are twice as slow as the trunk's, and that stage with the
-  partitions' own 30 ps spread keeps the skew near 100 ps before the top's
-  sinks are counted
-- the top on this flow: the third form of the tree, the lane's new view and
-  the ECO clock balance have not been through a full layout and sign-off
-  together
+  fourth attempt (top-route-10, top-route-11) made both edges arrive
+  together and gave the top's sinks region taps, and reached 584.5 ps and
+  134.9 ps at detailed routing and 625.0 ps and 144.9 ps after its ECO
+  rounds. Above the banks the west half's pins come 138 ps after the
+  centre (the budget allows 110 ps) within 0.7 ps of each other, the east
+  half's 22 to 91 ps later; with the pins equal, the partitions' own
+  registers alone would give about 90 ps of skew (89.6 ps estimated from
+  top-route-11's west half), so the top's sinks and pins have about 10 ps
+  left
+- the top on this flow: top-route-11 took the tree on one line above the
+  banks, with the last round's balance, through its ECO rounds and
+  sign-off (FAIL: setup -27.6 ps and hold -1.3 ps at u_merge, shift setup
+  -10.4 ps at the AHB registers and shift hold -17.1 ps at u_merge, slew
+  327 ps, IR 2.10%); every full route of the ECO rounds moves the tree's
+  wires, and on the east half the tree's nets leave their line. The flow
+  at this commit adds a second line and the new grid, which reached
+  detailed routing only (east pins 38 to 91 ps after the west ones)
+- the top's IR drop with the lanes at their own bench's power (2.10%
+  against 2%); the new grid is estimated at 1.71%, not yet signed off
 - the lane's mutant shortfall of one, with the survivors' reasons; under the
   release bars, which count the lane testbench alone, it is the lane's only
   miss (lane-signoff-2)
