@@ -201,12 +201,12 @@ FLAT_ECO_ENV = SDC=$(TOP_SDC) INPUT=5_5_eco_final.odb OUTPUT=5_6_flat_eco.odb LA
     LANE_SPEF=$(LANE)/dps_lane.spef ROUNDS=1 SETUP_MARGIN=10 HOLD_MARGIN=5
 TOP_LEFS = $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_64x256.lef $(LANE)/dps_lane.lef
 top-final: top-route
-	@$(STAGE) $(TOP)/5_3_eco.odb "$(call openroad_stage,horcajo_dps,eco.tcl,5_3_eco,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=5_route.odb OUTPUT=5_3_eco.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_route.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/clock_balance.tcl $(TCL)/eco.tcl
+	@$(STAGE) $(TOP)/5_3_eco.odb "$(call openroad_stage,horcajo_dps,eco.tcl,5_3_eco,$(TOP_ENV) INPUT=5_route.odb OUTPUT=5_3_eco.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco.tcl
 	@$(STAGE) $(TOP)/5_4_eco_route.odb "$(call openroad_stage,horcajo_dps,eco_route.tcl,5_4_eco_route,$(TOP_ENV) INPUT=5_3_eco.odb OUTPUT=5_4_eco_route.odb SDC=$(TOP_SHIFT_SDC))" \
 	    $(TOP)/5_3_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_route.tcl
-	@$(STAGE) $(TOP)/5_5_eco_final.odb "$(call openroad_stage,horcajo_dps,eco_final.tcl,5_5_eco_final,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=5_4_eco_route.odb OUTPUT=5_5_eco_final.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_4_eco_route.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/clock_balance.tcl $(TCL)/eco_final.tcl
+	@$(STAGE) $(TOP)/5_5_eco_final.odb "$(call openroad_stage,horcajo_dps,eco_final.tcl,5_5_eco_final,$(TOP_ENV) INPUT=5_4_eco_route.odb OUTPUT=5_5_eco_final.odb SDC=$(TOP_SDC))" \
+	    $(TOP)/5_4_eco_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_final.tcl
 	@$(STAGE) $(TOP)/5_6_flat_eco.odb "cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(TOP_ENV) $(FLAT_ECO_ENV) \
 	        sh $(PROJECT_DIR)/flow/flat_eco.sh > logs/5_6_flat_eco.log 2>&1 || { tail -30 logs/5_6_flat_eco.log; exit 1; }" \
 	    $(TOP)/5_5_eco_final.odb $(LANE)/6_final.v $(LANE)/dps_lane.spef $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SHIFT_SDC) \

@@ -74,10 +74,8 @@ foreach flavour {R L SL} {
 }
 
 # TRUNK
-set trunk_inverter INVx13_ASAP7_75t_SL    ;# rise and fall within 1 ps over eight stages at SS
-set trunk_step 100.0                 ;# um between repeaters, on M6 and M7 at double spacing
-set tree_above_banks 12.0            ;# um, the band tree's line above the banks' lower edge, in the rows between the banks
-set tree_line_step 4.0               ;# um from that line north to the second one, of the quarters and eighths
+set trunk_buffer BUFx16f_ASAP7_75t_SL      ;# LVT repeaters left the partition pins at 391 ps
+set trunk_step 120.0                 ;# um between repeaters, on M6 at double width (38 ps a stage at 80 um on M4)
 set local_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0           ;# ps

@@ -1,4 +1,4 @@
-# The AHB tap rebalanced on global-route parasitics, and slew and hold
+# The top's tree rebalanced on global-route parasitics, and slew and hold
 # repaired once more, ahead of detailed routing.
 source $::env(PROJECT_DIR)/flow/horcajo_dps/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
@@ -33,7 +33,26 @@ report_state BEFORE
 # through it, and stops with a floating-point exception without it.
 detailed_placement
 
-# AHB BALANCE
+# CLOCK BALANCE
+# The tree was balanced on placement estimates. Here the far, local and AHB
+# taps are moved to the partitions' registers on routed wires, their delay
+# buffers going or coming in either direction.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
+}
+set target [partition_registers $partitions $clock_insertion_ps(core_clk)]
+foreach inst [$block getInsts] {
+    set tap [$inst getName]
+    if {![regexp {^clock_far_tap_[0-9]+$} $tap]} continue
+    set count [balance_chain $tap/A ${tap}_delay_ [list tree_mean_arrival $tap] $target $balance_tolerance $delay_buffer]
+    puts [format "BALANCE %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %+d delay buffers" \
+        $tap [tree_mean_arrival $tap] $target $count]
+}
+set count [balance_chain clock_local_tap/A clock_local_delay_ {mean_clock_arrival core_clk slow} $target $balance_tolerance $delay_buffer]
+puts [format "BALANCE partition registers %.1f ps, top registers %.1f ps, local tap %+d delay buffers" \
+    $target [mean_clock_arrival core_clk slow] $count]
+
 proc insertion_from {clock mux_pin} {
     return [expr {[mean_clock_arrival $clock slow] - [pin_arrival $mux_pin $clock]}]
 }
@@ -44,10 +63,7 @@ set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list insertion_from h
 puts [format "BALANCE from the muxes: core registers %.1f ps, AHB registers %.1f ps, AHB tap %+d delay buffers" \
     $target [insertion_from hclk $ahb_mux] $count]
 
-# The region taps and the SRAMs keep the chains of the tree stage here, and
-# the first ECO round sets them again on extracted wires. Pairs made in the
-# database directly leave the global-route parasitics inconsistent for the
-# repairs below (EST-0104).
+# The table and the banks keep the chains of the tree stage.
 
 # SLEW AND HOLD
 # The test mode input is freed while wires are repaired, as in the flow.

@@ -78,67 +78,31 @@ foreach inst [$block getInsts] {
 }
 set band_y [expr {($partition_top + $bank_bottom) / 2}]
 
-# TREE LINE
-# The inverters of the tree from the centre to the eighths stand on a line
-# above the banks' lower edge, in the top's rows between the banks, and not on
-# the band. On the band the router took every one of these nets up to free M6
-# tracks 19 um north over the banks and down again, so each stage of 79 um of
-# M6 carried 37 um of M5 as well and took 31 to 48 ps, against 15 to 28 ps
-# for the trunk's 78 um (top-route-10). On this line the M6 run starts at the
-# driver, and one drop to the partition pins is left on each eighth net.
-# The quarters and eighths stand on a second line, tree_line_step north of
-# the first, since the net from a quarter to its inner eighth runs back over
-# the span of the net from the middle to that quarter. On one line the two
-# nets met in the same rows, and the router took one of them 15 um north and
-# back (middle_1 and quarter_3 in top-route-11).
-set tree_y [expr {$bank_bottom + round($tree_above_banks * $dbu)}]
-set outer_y [expr {$tree_y + round($tree_line_step * $dbu)}]
-set bank_spans {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
-    set box [$inst getBBox]
-    if {[$box yMin] <= $outer_y && [$box yMax] >= $tree_y} {
-        lappend bank_spans [list [expr {[$box xMin] - round($macro_halo * $dbu)}] [expr {[$box xMax] + round($macro_halo * $dbu)}]]
-    }
-}
-proc tree_point {x} {
-    foreach span $::bank_spans {
-        lassign $span low high
-        if {$x >= $low && $x <= $high} {
-            error "CHECK tree point at x [expr {$x / $::dbu}] um falls on a memory at the tree line"
-        }
-    }
-    return $x
-}
-
 # TREE POINTS
 # Eighths between the pins of each pair of partitions, quarters between the
 # eighths, and the centre between the quarters.
-set pin_x_list [lmap inst $partitions { lindex [location [$inst findITerm core_clk]] 0 }]
+set pin_x [lmap inst $partitions { lindex [location [$inst findITerm core_clk]] 0 }]
 set eighths {}
 for {set n 0} {$n < 8} {incr n 2} {
-    lappend eighths [expr {([lindex $pin_x_list $n] + [lindex $pin_x_list [expr {$n + 1}]]) / 2}]
+    lappend eighths [expr {([lindex $pin_x $n] + [lindex $pin_x [expr {$n + 1}]]) / 2}]
 }
 set quarters [list [expr {([lindex $eighths 0] + [lindex $eighths 1]) / 2}] [expr {([lindex $eighths 2] + [lindex $eighths 3]) / 2}]]
 set centre [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
 
 # TRUNK
 # From the mux west along the north edge, then south over the table to the
-# centre of the band, in evenly spaced inverters at most trunk_step apart.
-# Every driver of the trunk and its tree is an inverter, and every path from
-# the mux to a partition pin passes an even number of them, so that both edges
-# arrive together. A buffer passes its falling edge more slowly, and in
-# top-route-9 the falling edge reached the partition pins 34 ps after the
-# rising one.
+# centre of the band, with a repeater beside the mux, whose own drive is weak,
+# and then evenly spaced repeaters at most trunk_step apart. Run along the
+# band, the trunk took the M6 tracks that the east half of the tree needed,
+# and lanes 4 to 7 were clocked 25 to 45 ps after lanes 0 to 3.
 set mux_iterm ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} { set mux_iterm $iterm }
 }
 lassign [location $mux_iterm] mux_x mux_y
 set run [expr {$mux_x - $centre}]
-set length [expr {$run + $mux_y - $tree_y}]
+set length [expr {$run + $mux_y - $band_y}]
 set segments [expr {int(ceil($length / ($trunk_step * $dbu)))}]
-if {$segments % 2} { incr segments }
 set points [list [list $mux_x $mux_y]]
 for {set segment 1} {$segment < $segments} {incr segment} {
     set along [expr {$length * $segment / $segments}]
@@ -153,49 +117,33 @@ set net $root_net
 set trunk_nets [list $root_net]
 set index 0
 foreach point $points {
-    set net [add_buffer $trunk_inverter clock_trunk_$index $net {*}$point]
+    set net [add_buffer $trunk_buffer clock_trunk_$index $net {*}$point]
     lappend trunk_nets $net
     incr index
 }
-set centre_net [add_buffer $trunk_inverter clock_trunk_centre $net [tree_point $centre] $tree_y]
+set drop_net $net
+set centre_net [add_buffer $trunk_buffer clock_trunk_centre $net $centre $band_y]
 lappend trunk_nets $centre_net
-puts "TRUNK [llength $points] inverters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$tree_y / $dbu}]) um"
+puts "TRUNK [llength $points] repeaters from the mux at ([expr {$mux_x / $dbu}], [expr {$mux_y / $dbu}]) um to the centre at ([expr {$centre / $dbu}], [expr {$band_y / $dbu}]) um"
 
 # BALANCED TREE TO THE PARTITIONS
-# Each inverter of the tree drives one direction: two beside the centre, one
-# for each half, a second one half-way along each half, and two at each
-# quarter, one for each eighth. A quarter inverter that drove both of its
-# eighths, 158 um of wire from the middle, took 87 to 94 ps, and a half
-# inverter that drove 158 um of M6 to one quarter still took 76 to 93 ps,
-# where the trunk's 78 um took 15 to 28 ps (top-route-10). Each partition pin
-# has an inverter of its own beside it, and a second one of the same kind on
-# the same eighth net, the region driver, starts the clock of every top sink
-# in that partition's column, so that every eighth net has the same four
-# loads. From the mux to a partition pin there are the trunk's inverters, the
-# centre, two for the half, a quarter, an eighth and a pin inverter, an even
-# count.
-set region_nets {}
+# Each partition pin has a buffer of its own beside it. The router keeps a net
+# that reaches a clock pin to the signal layers, and the branch nets, which
+# reached two partitions, took 100 um of M2 at single width.
 for {set half 0} {$half < 2} {incr half} {
-    set half_net [add_buffer $trunk_inverter clock_half_$half $centre_net $centre $tree_y]
-    lappend trunk_nets $half_net
-    set half_net [add_buffer $trunk_inverter clock_middle_$half $half_net \
-        [tree_point [expr {($centre + [lindex $quarters $half]) / 2}]] $tree_y]
-    lappend trunk_nets $half_net
+    set quarter_net [add_buffer $trunk_buffer clock_quarter_$half $centre_net [lindex $quarters $half] $band_y]
+    lappend trunk_nets $quarter_net
     for {set pair 0} {$pair < 2} {incr pair} {
         set eighth [expr {2 * $half + $pair}]
-        set quarter_net [add_buffer $trunk_inverter clock_quarter_$eighth $half_net [tree_point [lindex $quarters $half]] $outer_y]
-        lappend trunk_nets $quarter_net
-        set eighth_net [add_buffer $trunk_inverter clock_eighth_$eighth $quarter_net [tree_point [lindex $eighths $eighth]] $outer_y]
+        set eighth_net [add_buffer $trunk_buffer clock_eighth_$eighth $quarter_net [lindex $eighths $eighth] $band_y]
         lappend trunk_nets $eighth_net
+        dict set eighth_nets $eighth $eighth_net
         foreach lane [list [expr {2 * $eighth}] [expr {2 * $eighth + 1}]] {
             set partition [lindex $partitions $lane]
             lassign [location [$partition findITerm core_clk]] pin_x pin_y
-            set pin_net [add_buffer $trunk_inverter clock_pin_[$partition getName] $eighth_net $pin_x [expr {$band_y - 2 * 0.27 * $dbu}]]
+            set pin_net [add_buffer $trunk_buffer clock_pin_[$partition getName] $eighth_net $pin_x [expr {$band_y - 2 * 0.27 * $dbu}]]
             lappend trunk_nets $pin_net
             [$partition findITerm core_clk] connect $pin_net
-            set region_net [add_buffer $trunk_inverter clock_region_$lane $eighth_net $pin_x [expr {$band_y + 2 * 0.27 * $dbu}]]
-            lappend trunk_nets $region_net
-            lappend region_nets $region_net
         }
     }
 }
@@ -216,63 +164,54 @@ foreach iterm $scan_clk_loads {
     $mux setDoNotTouch $held
 }
 
-# REGION TAPS
-# Every other core clock sink joins the region of the nearest partition pin.
-# Each region has a tap at the centroid of its sinks, fed from its region
-# driver through a chain of inverter pairs that the balance below sets, and the
-# tree builder makes a small tree under each tap. In top-route-9 one tree from
-# the centre served 1,339 registers over 200 um and spread them over 72 ps.
-set region_sinks {}
+# LOCAL TREE
+# Every other core clock sink hangs on a tap at the centre, fed from the
+# trunk's drop ahead of the centre buffer. Fed from the centre, its delay
+# chain loaded the east half of the tree, whose lanes came 34 ps late. The
+# SRAM clock pins are kept off it while the tree is built, because the tree
+# builder clocks macros on a tree of their own, well ahead of the registers.
+set local_net [add_buffer $local_buffer clock_local_tap $drop_net $centre [expr {$band_y + 2 * 0.27 * $dbu}]]
+
+# FAR TAPS
+# Sinks more than far_radius east or west of the centre, which sit beside
+# the outer partitions (the lockup latches at their chain outputs, and
+# interface registers of the merge and the coefficient path), hang on a tap
+# of the nearest eighth of the trunk instead, with a delay chain to the
+# partitions' registers as the banks have. From the centre, the local tree
+# reached them over level-two nets of 210 um, up to 672 ps at SS
+# (top-route-6, flat). Clock gates stay on the centre tap with their rows.
+set far_radius 100.0
+set far_taps {}
+set centre_sinks {}
 foreach iterm $local_sinks {
     lassign [location $iterm] x y
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || abs($x - $centre) <= $far_radius * $dbu} {
+        lappend centre_sinks $iterm
+        continue
+    }
     set nearest 0
-    for {set lane 1} {$lane < 8} {incr lane} {
-        set lane_x [lindex $pin_x_list $lane]
-        if {abs($lane_x - $x) < abs([lindex $pin_x_list $nearest] - $x)} { set nearest $lane }
+    for {set eighth 1} {$eighth < 4} {incr eighth} {
+        if {abs([lindex $eighths $eighth] - $x) < abs([lindex $eighths $nearest] - $x)} { set nearest $eighth }
     }
-    dict lappend region_sinks $nearest $iterm
+    dict lappend far_taps $nearest $iterm
 }
-# A sink more than far_radius from its region's centroid goes to a tap of
-# its own group, on a grid of far_grid, fed from the same region driver. Two
-# reset synchronizer registers at the north edge stretched one branch of
-# region 4's tree over 95 um, and its leaves came 60 to 90 ps late
-# (top-route-10).
-proc centroid {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [location $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+foreach iterm $centre_sinks { $iterm connect $local_net }
+set far_nets {}
+set far_taps_names {}
+foreach eighth [lsort -integer [dict keys $far_taps]] {
+    set far_net [add_buffer $local_buffer clock_far_tap_$eighth [dict get $eighth_nets $eighth] \
+        [lindex $eighths $eighth] [expr {$band_y + 2 * 0.27 * $dbu}]]
+    foreach iterm [dict get $far_taps $eighth] { $iterm connect $far_net }
+    lappend far_nets [$far_net getName]
+    lappend far_taps_names clock_far_tap_$eighth
+    puts "TRUNK far tap $eighth at [expr {[lindex $eighths $eighth] / $dbu}] um: [llength [dict get $far_taps $eighth]] sinks"
 }
-set far_radius 60.0
-set far_grid 40.0
-set tree_nets {}
-set region_taps {}
-dict for {lane sinks} $region_sinks {
-    lassign [centroid $sinks] centre_x centre_y
-    set groups [dict create 0 {}]
-    foreach iterm $sinks {
-        lassign [location $iterm] x y
-        if {abs($x - $centre_x) + abs($y - $centre_y) <= $far_radius * $dbu} {
-            dict lappend groups 0 $iterm
-        } else {
-            dict lappend groups [list [expr {int($x / ($far_grid * $dbu))}] [expr {int($y / ($far_grid * $dbu))}]] $iterm
-        }
-    }
-    set index 0
-    dict for {key group} $groups {
-        if {![llength $group]} continue
-        set name [expr {$index ? "clock_tap_${lane}_$index" : "clock_tap_$lane"}]
-        lassign [centroid $group] x y
-        set tap_net [add_buffer $local_buffer $name [lindex $region_nets $lane] $x $y]
-        foreach iterm $group { $iterm connect $tap_net }
-        lappend tree_nets [$tap_net getName]
-        lappend region_taps $name
-        puts [format "TRUNK region %d: %s for %d sinks at (%.1f, %.1f) um" $lane $name [llength $group] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-        incr index
+
+set tree_nets [concat [list [$local_net getName]] $far_nets]
+foreach iterm $local_sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
 
@@ -327,22 +266,41 @@ foreach net [$block getNets] {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM hangs on the region driver of the nearest partition pin through a
-# buffer on the band and a chain of inverter pairs ahead of its clock pin, so
-# that it is clocked with the partitions' registers, which launch a bank's
-# write data and capture its read data.
-set sram_chains {}
+# Each bank takes its partition's branch through a chain of delay buffers,
+# so that it is clocked with the partition's registers, which launch its write
+# data and capture its read data. The chain starts on the band, so that the
+# wire up to the bank hangs on the chain and not on the partitions' branch.
+# The table takes a chain from the local tap, since the nearest leaf clocked
+# it 127 ps after the top's registers.
+set bank_pins {}
+set bank_chains {}
+set table_pins {}
 foreach iterm $sram_pins {
+    if {[[[$iterm getInst] getMaster] getName] eq $bank_macro} { lappend bank_pins $iterm } else { lappend table_pins $iterm }
+}
+foreach iterm $bank_pins {
     lassign [location $iterm] x y
-    set nearest 0
-    for {set lane 1} {$lane < 8} {incr lane} {
-        if {abs([lindex $pin_x_list $lane] - $x) < abs([lindex $pin_x_list $nearest] - $x)} { set nearest $lane }
+    set nearest ""
+    set nearest_distance 1e30
+    foreach inst $partitions {
+        lassign [location [$inst findITerm core_clk]] pin_x pin_y
+        if {abs($pin_x - $x) < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance [expr {abs($pin_x - $x)}]
+        }
     }
+    set branch [[[$block findInst clock_pin_[$nearest getName]] findITerm A] getNet]
     set name [string map {/ _} [[$iterm getInst] getName]]
-    set net [add_buffer $local_buffer clock_${name}_band [lindex $region_nets $nearest] $x $band_y]
+    set net [add_buffer $local_buffer clock_${name}_band $branch $x $band_y]
     $iterm connect $net
-    lappend sram_chains $iterm
-    puts "TRUNK [[$iterm getInst] getName] on region $nearest"
+    dict set bank_chains [[$iterm getInst] getName] [list $iterm $nearest]
+    puts "TRUNK [[$iterm getInst] getName] on the branch of [$nearest getName]"
+}
+foreach iterm $table_pins {
+    lassign [location [[$block findInst clock_local_tap] findITerm Y]] x y
+    set name [string map {/ _} [[$iterm getInst] getName]]
+    $iterm connect [add_buffer $local_buffer clock_${name}_start $local_net $x $y]
+    puts "TRUNK [[$iterm getInst] getName] on the local tap"
 }
 
 # NON-DEFAULT RULE
@@ -363,36 +321,33 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# Every region tap and every SRAM is delayed by inverter pairs until it is
-# clocked with the partitions' registers: their pins plus the partition's own
-# insertion.
+# The top's registers and SRAMs must arrive with the partitions' registers,
+# that is at the partition pin plus the partition's own insertion. The local
+# tap is delayed by buffers until the mean arrivals meet.
 proc placed_pin {name} {
     detailed_placement
     estimate_parasitics -placement
     return [pin_arrival $name]
 }
+proc placed_mean {clock} {
+    detailed_placement
+    estimate_parasitics -placement
+    return [mean_clock_arrival $clock slow]
+}
+set target [partition_registers $partitions $partition_insertion_ps]
 proc placed_tree_mean {tap} {
     detailed_placement
     estimate_parasitics -placement
     return [tree_mean_arrival $tap]
 }
-foreach tap $region_taps {
-    set count [balance_leaves $tap 7.0 14.0 {detailed_placement; estimate_parasitics -placement}]
-    puts "TRUNK $tap: $count pairs at its early leaves"
+foreach tap $far_taps_names {
+    set count [balance_chain $tap/A ${tap}_delay_ [list placed_tree_mean $tap] $target $balance_tolerance $delay_buffer]
+    puts [format "TRUNK %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %d delay buffers" \
+        $tap [tree_mean_arrival $tap] $target $count]
 }
-set target [partition_registers $partitions $partition_insertion_ps]
-foreach tap $region_taps {
-    set count [balance_pairs $tap/A ${tap}_delay_ [list placed_tree_mean $tap] $target $balance_tolerance]
-    puts [format "TRUNK %s: sinks at %.1f ps against the partitions' registers at %.1f ps, %d pairs" \
-        $tap [placed_tree_mean $tap] $target $count]
-}
-foreach iterm $sram_chains {
-    set pin [iterm_name $iterm]
-    set name [string map {/ _} [[$iterm getInst] getName]]
-    set count [balance_pairs $pin clock_${name}_delay_ [list placed_pin $pin] $target $balance_tolerance]
-    puts [format "TRUNK %s clocked at %.1f ps against the partitions' registers at %.1f ps, %d pairs" \
-        [[$iterm getInst] getName] [placed_pin $pin] $target $count]
-}
+set count [balance_chain clock_local_tap/A clock_local_delay_ {placed_mean core_clk} $target $balance_tolerance $delay_buffer]
+puts [format "TRUNK partition registers %.1f ps, top registers %.1f ps, %d delay buffers on the local tap" \
+    $target [mean_clock_arrival core_clk slow] $count]
 
 # The AHB tap is delayed in the same way, so that in shift mode, where
 # scan_clk drives both clock muxes, the AHB registers are clocked with the core
@@ -412,6 +367,25 @@ set target [insertion_from core_clk $core_mux]
 set count [balance_chain clock_ahb_tap/A clock_ahb_delay_ [list placed_insertion hclk $ahb_mux] $target $balance_tolerance $delay_buffer 60]
 puts [format "TRUNK from the muxes: core registers %.1f ps, AHB registers %.1f ps, %d delay buffers on the AHB tap" \
     $target [insertion_from hclk $ahb_mux] $count]
+
+# The table takes a chain from the local tap until it is clocked with the
+# top's registers.
+set target [mean_clock_arrival core_clk slow]
+foreach iterm $table_pins {
+    set pin [iterm_name $iterm]
+    set count [balance_chain $pin clock_[string map {/ _} [[$iterm getInst] getName]]_delay_ [list placed_pin $pin] $target $balance_tolerance $delay_buffer]
+    puts [format "TRUNK %s clocked at %.1f ps against the top's registers at %.1f ps, %d buffers" [[$iterm getInst] getName] [pin_arrival $pin] $target $count]
+}
+
+# Each bank's chain grows until the bank is clocked with its partition's
+# registers.
+dict for {bank chain} $bank_chains {
+    lassign $chain iterm partition
+    set target [expr {[pin_arrival [$partition getName]/core_clk] + $partition_insertion_ps}]
+    set pin [iterm_name $iterm]
+    set count [balance_chain $pin clock_[string map {/ _} $bank]_delay_ [list placed_pin $pin] $target $balance_tolerance $delay_buffer]
+    puts [format "TRUNK %s clocked at %.1f ps against its partition's registers at %.1f ps, %d buffers" $bank [pin_arrival $pin] $target $count]
+}
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1

@@ -6,7 +6,6 @@ source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
 source $::env(PROJECT_DIR)/flow/tcl/clock_balance.tcl
-source $::env(PARTITION_INSERTION)
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -46,13 +45,6 @@ legalize_changed $block $before setup
 # CLOCK SLEW
 set clock_slew_limit 60               ;# ps at SS, where sign-off allows 60 at TT
 fix_clock_slew $block $clock_slew_limit $local_buffer clock_slew_
-
-# CLOCK BALANCE
-# Each region tap and each SRAM is balanced once more to the partitions'
-# registers, now on extracted wires. On global-route wires the taps of
-# top-route-8 were set 92 ps later than extraction then read.
-set pair_delay 14.0                   ;# ps, one INVx2 pair at SS on extracted wires
-balance_clock_sinks $block $partition_master $clock_insertion_ps(core_clk) $pair_delay $balance_tolerance ECO
 
 # REPAIRS
 # The test mode input is freed while wires are repaired, as in the flow, and

@@ -9,8 +9,6 @@
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
-source $::env(PROJECT_DIR)/flow/tcl/clock_balance.tcl
-source $::env(PARTITION_INSERTION)
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -54,25 +52,10 @@ legalize_changed $block $before setup
 set clock_slew_limit 60               ;# ps at SS, where sign-off allows 60 at TT
 set eco_slew_margin 5                 ;# percent
 fix_clock_slew $block $clock_slew_limit $local_buffer clock_slew_final_
-
-# CLOCK BALANCE
-# The round before routed the whole design again from new guides, and the
-# tree's wires moved with it: in top-route-11 the partition pins, brought
-# within 5 ps of each other in the first round, spread over 26.5 ps after the
-# next two. The pairs are set once more here, on the wires of that route.
-# The nets that they leave alone keep their guides, so the route below
-# follows the wires that this balance read.
-set pair_delay 14.0                   ;# ps, one INVx2 pair at SS on extracted wires
-balance_clock_sinks $block $partition_master $clock_insertion_ps(core_clk) $pair_delay $balance_tolerance "ECO FINAL"
-
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
-# Setup is repaired by sizing, threshold swaps, pin swaps and cloning here.
-# The buffering move builds its tree from the global routes, and on a seven
-# pin net beside the band centre it stopped the round (RSZ-0074 on
-# u_merge/_0004_, top-route-11), also after a full global route.
-repair_timing -setup -skip_buffering
+repair_timing -setup
 
 # The lane's timing view reads hold at the banks' write data about 12 ps
 # better than flat timing (top-route-6 at FF: +7.5 ps in this repair, -4.9 ps

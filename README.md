@@ -25,20 +25,20 @@ Under the release bars, which count each design's own bench alone, each
 level misses one bar: the lane its mutants (25 of 30 by the lane testbench)
 and the top its levels row, which follows from it (runs/release-bars-1.rst).
 
-The flow at this commit is not the one that built top-route-9. It has the
-fourth form of the top's clock tree (an inverter trunk and tree on two
-lines above the banks, region taps, and inverter-pair chains set on
-extracted wires in the first and in the last ECO round, doc/plan.rst), a
-power grid with M7 straps every 5.4 um and its own grid over the table, and
-the lane's new timing view (runs/lane-view-1.rst); the lane testbench is
-the lane's own bench. The lane's databases are unchanged and signed off
-again on the new bench (lane-signoff-2). No top built by this flow has been
-signed off. Its trials (runs/top-route-10.rst, runs/top-route-11.rst)
-brought core_clk to 584.5 ps and 134.9 ps at detailed routing, and the best
-layout through its ECO rounds and sign-off (top-route-11, the tree on one
-line and the old grid) to 625.0 ps and 144.9 ps, with setup, hold, slew and
-IR misses that top-route-9 does not have. Every full route of the ECO
-rounds moves the tree's wires and undoes the balance of the round before.
+The flow at this commit builds the top's clock tree of top-route-9 (a
+buffered trunk to the band centre, a binary tree to the partition pins and
+taps for the top's own sinks, balanced at global route). To that flow it adds
+the lane's new timing view (runs/lane-view-1.rst) with the hold cells kept
+out of the top's wire repairs, and a power grid with M7 straps every 5.4 um
+and its own grid over the table, for the lanes' power on the lane
+testbench, which is the lane's own bench (lane-signoff-2). The fourth form of
+the tree (an inverter trunk and tree on lines above the banks, region taps
+and inverter-pair chains, commit cf0e616 and doc/plan.rst) is left out: its
+trials (runs/top-route-10.rst, runs/top-route-11.rst) brought core_clk to
+584.5 ps and 134.9 ps at detailed routing, and its best layout through the
+ECO rounds and sign-off (top-route-11) to 625.0 ps and 144.9 ps, with setup,
+hold, slew and IR misses that top-route-9 does not have. No top built by
+the flow at this commit has been signed off yet.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
 rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
