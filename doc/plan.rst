@@ -357,41 +357,24 @@ core_clk enters at the northeast corner but its heaviest loads are the eight
 partitions along the south edge. The trunk runs from the clock mux to the
 centre of the band (about 390 um Manhattan), then as a balanced binary tree
 (centre, quarters, eighths) to the eight partition clock pins (about 280 um
-from the centre to lane 0 or lane 7). The tree's inverters do not stand on
-the band, which carries every bus between the partitions and the banks, but
-in the top's rows between the banks: the centre, the halves and the middles
-on a line 12 um above the banks' lower edge, and the quarters and eighths on
-a second line 4 um north of it, so that the net from a middle to its quarter
-and the net from that quarter back to its inner eighth do not meet in the
-same rows. Each of these nets runs on M6 from its driver, and only the
-eighth nets drop to the band. Every driver of the trunk and the tree
-is an SLVT inverter (INVx13), and every path from the mux to a partition pin
-passes an even number of them, so that the rising and falling edges arrive
-together. A buffer passes its falling edge more slowly, and the falling edge
-matters at the lockup latches, which open on it. Each inverter of the tree
-drives one direction: two stand beside the centre, one for each half, a
-second one stands half-way along each half, and two at each quarter, one for
-each eighth.
+from the centre to lane 0 or lane 7). Its repeaters are SLVT buffers
+(BUFx16f) on M6 and M7 with double spacing, one every 120 um.
 
-Each eighth net drives four inverters of the same kind: one beside each of its
-two partition pins, and one region driver in the band beside each pin. Every
-other core_clk sink joins the region of the nearest partition pin. A region
-has a tap at the centroid of its sinks, fed from its region driver through a
-chain of inverter pairs, and a small tree of its own under the tap. A sink
-more than 60 um from the centroid goes to a tap of its own group on the same
-region driver, so that no branch of a region's tree reaches far. Each SRAM
-hangs on the region driver of the nearest pin through a band buffer and a
-chain of inverter pairs. Every chain is set so that its sinks arrive with the
-partitions' registers, which launch and capture across the partition pins
-and the banks. The pins' arrival plus the lane's own mean insertion
-(clock_insertion.tcl from the lane's run) gives that arrival. The chains are
-set on placement estimates in the tree stage, again on global-route wires,
-on extracted wires in the first ECO round, and a last time on the extracted
-wires of the full route that follows it, in the last ECO round, whose route
-keeps the guides of every net that the pairs leave alone. Before the taps
-are set, the early leaves of each region tree take pairs up to its latest
-leaf, and in the ECO round the early partition pins take pairs ahead of
-their pin inverters up to the latest pin.
+Every other core_clk sink (top registers, lockup latches, the table, each
+bank) is fed from a tap at or after the centre: a local tap at the centre
+for the sinks within 100 um of it, and far taps on the eighths for the rest.
+Any two registers then share at least the path from the port to the centre,
+and the derate acts only on the branches. Each bank is balanced to its
+partition's register arrival, not to the partition pin, because the lane's
+registers launch its write data and capture its read data. The top's
+registers are balanced to the same arrival: the taps' chains of delay
+buffers are set on placement estimates in the tree stage and again on
+global-route wires. The pins' arrival plus the lane's own mean insertion
+(clock_insertion.tcl from the lane's run) gives that arrival.
+
+This is the tree of top-route-7 and top-route-9. A fourth form, built in
+top-route-10 and top-route-11 against the budget below, is described after
+it; it is not in the flow.
 
 Budget
 ^^^^^^
@@ -445,6 +428,26 @@ tree would take only 1 ps of derate off the skew for each 10 ps it saves.
 Our own flat clock script checks these figures over top and partition
 registers, because the sign-off command counts only the top's own registers.
 
+The fourth form
+^^^^^^^^^^^^^^^
+
+The fourth form (commit cf0e616) kept the trunk's route and changed its
+cells and the tree after the centre. Every driver of the trunk and the tree
+was an SLVT inverter (INVx13), and every path from the mux to a partition
+pin passed an even number of them, so that the rising and falling edges
+arrive together; a buffer passes its falling edge more slowly, and the
+falling edge matters at the lockup latches, which open on it. The tree's
+inverters stood in the top's rows between the banks, on a line 12 um above
+the banks' lower edge (a second line 4 um north of it for the quarters and
+eighths), each driving one direction. Each eighth net drove one inverter
+beside each of its two partition pins and one region driver beside each
+pin. Every other core_clk sink joined the region of the nearest partition
+pin, with a tap at the centroid of its sinks fed through a chain of
+inverter pairs (far sinks on taps of their own), and each SRAM hung on its
+region driver through a chain of inverter pairs. The chains were set on
+placement estimates, on global-route wires, and on extracted wires in the
+first and in the last ECO round.
+
 Measured at detailed routing in top-route-10 (flat, SS, the flow's own
 extraction):
 
@@ -488,6 +491,15 @@ next route. The skew that the budget allows needs two things that this
 layout does not have: tracks of the tree's own on the east half, set
 before the signal nets are routed, and tree wires that the ECO rounds'
 routes keep.
+
+After its ECO rounds and sign-off the best layout of this form
+(top-route-11) reached 625.0 ps and 144.9 ps, and missed setup, hold, slew
+and IR drop where the tree of top-route-9 met them, so the flow keeps the
+tree of top-route-9. For any later form, the budget's limit is this: with
+the pins equal, the partitions' own registers give about 90 ps of skew
+(89.6 ps on top-route-11's west half at detailed routing), which leaves
+about 10 ps for the pins' spread and the top's sinks. The partition's own
+tree, taken above as it was built, is then the stage to shorten as well.
 
 rx_clkN
 ~~~~~~~
