@@ -73,3 +73,4 @@ Records:
 - top-route-10.rst: the inverter tree with region taps, trials at detailed routing and the full flow on the new lane view
 - mutants-3.rst: the lane's survivors against error and mode-change inputs, and the lane testbench as the lane's own bench
 - top-route-11.rst: the band tree on lines above the banks, the third form and the first layout through the ECO rounds, and a power grid for the lanes' new power
+- lane-tree-1.rst: the lane's core_clk tree measured, and a faster clock gate with tighter gate clusters routed (a study, nothing built)
