@@ -29,16 +29,24 @@ The flow at this commit builds the top's clock tree of top-route-9 (a
 buffered trunk to the band centre, a binary tree to the partition pins and
 taps for the top's own sinks, balanced at global route). To that flow it adds
 the lane's new timing view (runs/lane-view-1.rst) with the hold cells kept
-out of the top's wire repairs, and a power grid with M7 straps every 5.4 um
-and its own grid over the table, for the lanes' power on the lane
-testbench, which is the lane's own bench (lane-signoff-2). The fourth form of
-the tree (an inverter trunk and tree on lines above the banks, region taps
-and inverter-pair chains, commit cf0e616 and doc/plan.rst) is left out: its
-trials (runs/top-route-10.rst, runs/top-route-11.rst) brought core_clk to
-584.5 ps and 134.9 ps at detailed routing, and its best layout through the
-ECO rounds and sign-off (top-route-11) to 625.0 ps and 144.9 ps, with setup,
-hold, slew and IR misses that top-route-9 does not have. No top built by
-the flow at this commit has been signed off yet.
+out of the top's wire repairs, a power grid with M7 straps every 5.4 um and
+its own grid over the table, for the lanes' power on the lane testbench,
+which is the lane's own bench (lane-signoff-2), and a last stage that
+repairs shift-mode hold on extracted wires (5_7_eco_shift). Its layout
+without that stage, from a clean checkout (runs/make-signoff-4.rst), missed
+shift hold by 51.9 ps between the table and the AHB registers, and its
+core_clk came to 769.7 ps and 281.9 ps, worse than top-route-9, because the
+denser M7 straps pushed the tree's centre net onto M5. The last stage on
+those databases (runs/top-route-12.rst) removes the hold misses. The layout
+of record stays top-route-9, and the figures below are its own.
+
+The fourth form of the tree (an inverter trunk and tree on lines above the
+banks, region taps and inverter-pair chains, commit cf0e616 and
+doc/plan.rst) is not in the flow: its trials (runs/top-route-10.rst,
+runs/top-route-11.rst) brought core_clk to 584.5 ps and 134.9 ps at
+detailed routing, and its best layout through the ECO rounds and sign-off
+(top-route-11) to 625.0 ps and 144.9 ps, with setup, hold, slew and IR
+misses that top-route-9 does not have.
 
 Release 1.0 is commit e886a72 (doc/release-1.0.rst). A clean checkout of it
 rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
@@ -101,7 +109,8 @@ runs, the lane's own bench) and the long skew bench, constraints for both
 modes, the flow from synthesis to GDS at both levels with the top's own clock
 trunk, shift-mode hold repair and a scripted ECO on the routed top (5_3_eco,
 5_4_eco_route, 5_5_eco_final) and a last round against flat timing at the
-partition pins (5_6_flat_eco), the bump feed points (make bump-sources), the
+partition pins (5_6_flat_eco) and shift-mode hold on extracted wires
+(5_7_eco_shift), the bump feed points (make bump-sources), the
 hand-off views with their manifest, the Gray bus report (doc/gray_buses.rst),
 and the own checks: scan shift and four-state simulation, Gray bus report,
 flat timing, flat clocks and SLVT share, each seen to fail on a bad input and
@@ -119,16 +128,16 @@ Open (signoff/pending lists the sign-off items with their figures):
   registers alone would give about 90 ps of skew (89.6 ps estimated from
   top-route-11's west half), so the top's sinks and pins have about 10 ps
   left
-- the top on this flow: top-route-11 took the tree on one line above the
-  banks, with the last round's balance, through its ECO rounds and
-  sign-off (FAIL: setup -27.6 ps and hold -1.3 ps at u_merge, shift setup
-  -10.4 ps at the AHB registers and shift hold -17.1 ps at u_merge, slew
-  327 ps, IR 2.10%); every full route of the ECO rounds moves the tree's
-  wires, and on the east half the tree's nets leave their line. The flow
-  at this commit adds a second line and the new grid, which reached
-  detailed routing only (east pins 38 to 91 ps after the west ones)
-- the top's IR drop with the lanes at their own bench's power (2.10%
-  against 2%); the new grid is estimated at 1.71%, not yet signed off
+- the top on this flow: its layout from a clean checkout (make-signoff-4)
+  brought core_clk to 769.7 ps and 281.9 ps, because with M7 straps every
+  5.4 um the tree's centre net runs 172 um on M5 instead of 31 um, and the
+  quarters come 28 and 53 ps later than in top-route-9; the grid needs the
+  old M7 pitch beside the table's own grid, or M7 tracks kept for the tree.
+  With the shift stage the layout passes sign-off's slack check
+  (top-route-12), and no make signoff has run on this commit
+- the top's IR drop with the lanes at their own bench's power: 1.94% with
+  the new grid (make-signoff-4, limit 2%), 2.10% with the old one
+  (top-route-11)
 - the lane's mutant shortfall of one, with the survivors' reasons; under the
   release bars, which count the lane testbench alone, it is the lane's only
   miss (lane-signoff-2)
