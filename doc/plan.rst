@@ -574,6 +574,15 @@ Each bump has a 16 um pad, and the flow gives sign-off every M9 strap of the
 bump's net under the pad as a feed point (make bump-sources, which writes the
 power sources of the top's sign-off configuration from the routed database).
 
+With the lanes at their own bench's 12.36 mW the top read 2.10% on the grid
+above (top-route-11), with its worst drop behind the table. M7 straps every
+5.4 um instead of 10.8 um and a grid of M5 straps every 1.35 um over the
+table brought it to 1.94% (make-signoff-4), but the denser M7 took the
+tracks that the clock tree's centre net used for its vertical runs, and
+core_clk came 28 to 53 ps later at the quarters. The grid and the tree's
+tracks have to be laid out together: the table's own grid with M7 at
+10.8 um, or M7 tracks kept for the tree.
+
 Resets and crossings
 --------------------
 
