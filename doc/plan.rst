@@ -360,6 +360,17 @@ centre of the band (about 390 um Manhattan), then as a balanced binary tree
 from the centre to lane 0 or lane 7). Its repeaters are SLVT buffers
 (BUFx16f) on M6 and M7 with double spacing, one every 120 um.
 
+The tree from the centre to the eighths runs along the band, where the
+buses between the partitions and the banks fill most of M6, and the global
+router, which routes it in the same pass as those buses, moved its
+horizontal runs to whichever row of M6 had room: up to 67 um north over
+the banks and back on M5, a different row in each layout. The flow
+therefore sets the route guides of these seven nets itself
+(trunk_guides.tcl): each runs on the buffers' own row of M6 with a via
+stack at each pin, and the guides are set again before every detailed
+route. The router keeps a quarter of every layer in reserve, which leaves
+room for them on that row.
+
 Every other core_clk sink (top registers, lockup latches, the table, each
 bank) is fed from a tap at or after the centre: a local tap at the centre
 for the sinks within 100 um of it, and far taps on the eighths for the rest.
@@ -501,6 +512,17 @@ the pins equal, the partitions' own registers give about 90 ps of skew
 about 10 ps for the pins' spread and the top's sinks. The partition's own
 tree, taken above as it was built, is then the stage to shorten as well.
 
+With the band tree's guides set by the flow (top-route-13, the tree of
+top-route-9), flat at SS on sign-off's parasitics, the partitions'
+registers arrive 548.3 to 555.8 ps late, within 7.5 ps of each other
+across the eight lanes, and core_clk's insertion is 579.8 ps, inside its
+595 ps. The skew is 140.1 ps: its worst pair is a lockup latch of the top
+(scan_lockup_0, 579.8 ps late) against a register of the table
+(u_coef/access_read_data[4], 420.2 ps early), and the partitions'
+registers alone span 426.2 ps early to 555.8 ps late. What is left is the
+top's own sinks, which have to come inside the partitions' span, and the
+partition's own tree (lane-tree-1).
+
 rx_clkN
 ~~~~~~~
 
@@ -577,11 +599,12 @@ power sources of the top's sign-off configuration from the routed database).
 With the lanes at their own bench's 12.36 mW the top read 2.10% on the grid
 above (top-route-11), with its worst drop behind the table. M7 straps every
 5.4 um instead of 10.8 um and a grid of M5 straps every 1.35 um over the
-table brought it to 1.94% (make-signoff-4), but the denser M7 took the
-tracks that the clock tree's centre net used for its vertical runs, and
-core_clk came 28 to 53 ps later at the quarters. The grid and the tree's
-tracks have to be laid out together: the table's own grid with M7 at
-10.8 um, or M7 tracks kept for the tree.
+table brought it to 1.94% (make-signoff-4). In that run core_clk came 28 to
+53 ps later at the quarters, which we first put down to the denser M7; the
+global route's guides show otherwise: in neither layout did the centre net
+use M7 at global route, and its extra 141 um of M5 came from the row of M6
+that the router chose in the band (core_clk above). With the tree's guides
+set by the flow the grid stays as it is.
 
 Resets and crossings
 --------------------

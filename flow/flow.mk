@@ -187,9 +187,9 @@ top-cts: top-place lane-final
 
 top-route: top-cts
 	@$(STAGE) $(TOP)/5_1_grt.odb "$(call openroad_stage,horcajo_dps,route_global.tcl,5_1_grt,$(TOP_ENV) INPUT=4_cts.odb OUTPUT=5_1_grt.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/4_cts.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/route_global.tcl
+	    $(TOP)/4_cts.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/route_global.tcl $(TCL)/trunk_guides.tcl
 	@$(STAGE) $(TOP)/5_2_balance.odb "$(call openroad_stage,horcajo_dps,balance_top.tcl,5_2_balance,$(TOP_ENV) PARTITION_INSERTION=$(LANE)/clock_insertion.tcl INPUT=5_1_grt.odb OUTPUT=5_2_balance.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_1_grt.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/clock_balance.tcl $(TCL)/balance_top.tcl
+	    $(TOP)/5_1_grt.odb $(LANE)/clock_insertion.tcl $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/clock_balance.tcl $(TCL)/balance_top.tcl $(TCL)/trunk_guides.tcl
 	@$(STAGE) $(TOP)/5_route.odb "$(call openroad_stage,horcajo_dps,route_detail.tcl,5_route,INPUT=5_2_balance.odb OUTPUT=5_route.odb)" \
 	    $(TOP)/5_2_balance.odb $(TOP_SETTINGS) $(TCL)/route_detail.tcl
 
@@ -204,18 +204,18 @@ top-final: top-route
 	@$(STAGE) $(TOP)/5_3_eco.odb "$(call openroad_stage,horcajo_dps,eco.tcl,5_3_eco,$(TOP_ENV) INPUT=5_route.odb OUTPUT=5_3_eco.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/5_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco.tcl
 	@$(STAGE) $(TOP)/5_4_eco_route.odb "$(call openroad_stage,horcajo_dps,eco_route.tcl,5_4_eco_route,$(TOP_ENV) INPUT=5_3_eco.odb OUTPUT=5_4_eco_route.odb SDC=$(TOP_SHIFT_SDC))" \
-	    $(TOP)/5_3_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_route.tcl
+	    $(TOP)/5_3_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_route.tcl $(TCL)/trunk_guides.tcl
 	@$(STAGE) $(TOP)/5_5_eco_final.odb "$(call openroad_stage,horcajo_dps,eco_final.tcl,5_5_eco_final,$(TOP_ENV) INPUT=5_4_eco_route.odb OUTPUT=5_5_eco_final.odb SDC=$(TOP_SDC))" \
-	    $(TOP)/5_4_eco_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_final.tcl
+	    $(TOP)/5_4_eco_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_final.tcl $(TCL)/trunk_guides.tcl
 	@$(STAGE) $(TOP)/5_6_flat_eco.odb "cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(TOP_ENV) $(FLAT_ECO_ENV) \
 	        sh $(PROJECT_DIR)/flow/flat_eco.sh > logs/5_6_flat_eco.log 2>&1 || { tail -30 logs/5_6_flat_eco.log; exit 1; }" \
 	    $(TOP)/5_5_eco_final.odb $(LANE)/6_final.v $(LANE)/dps_lane.spef $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SHIFT_SDC) \
-	    $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_flat.tcl $(TCL)/flat_extract.tcl $(TCL)/flat_paths.tcl \
+	    $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/eco_flat.tcl $(TCL)/flat_extract.tcl $(TCL)/flat_paths.tcl $(TCL)/trunk_guides.tcl \
 	    $(PROJECT_DIR)/flow/flat_eco.sh $(PROJECT_DIR)/scripts/sta_design.tcl
 	@$(STAGE) $(TOP)/5_7_eco_shift.odb "mkdir -p $(TOP)/eco_shift \
 	        && $(call openroad_stage,horcajo_dps,flat_extract.tcl,5_7_extract,INPUT=5_6_flat_eco.odb OUT_DIR=eco_shift) \
 	        && $(call openroad_stage,horcajo_dps,eco_shift.tcl,5_7_eco_shift,$(TOP_ENV) INPUT=5_6_flat_eco.odb OUTPUT=5_7_eco_shift.odb SPEF=eco_shift/horcajo_dps.spef SDC=$(TOP_SHIFT_SDC))" \
-	    $(TOP)/5_6_flat_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/flat_extract.tcl $(TCL)/eco_shift.tcl
+	    $(TOP)/5_6_flat_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/flat_extract.tcl $(TCL)/eco_shift.tcl $(TCL)/trunk_guides.tcl
 	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_7_eco_shift.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/5_7_eco_shift.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
 	@$(STAGE) $(TOP)/6_final.gds "$(call stream,$(TOP),horcajo_dps,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds)" \

@@ -99,6 +99,17 @@ M7 to M5. That grid therefore cannot stay with this tree as it is: the
 next layout needs the M7 pitch of top-route-9 with the table's own grid,
 or tracks kept for the tree on M7.
 
+Correction (top-route-13): the cause above is wrong. The global route's
+guides of the two layouts (5_1_grt, 5_2_balance) show no M7 on the centre
+net in either. In top-route-9 the router ran the net east on the band's M6
+at y = 113 um; here it took M6 at y = 155 um and 183 um, over the banks,
+and reached them on M5 from the band at y = 116 um, which is the extra
+141 um of M5. Global routes of this run's clock tree database gave the same
+detour again, and the partition pins' arrivals at global route were 439 to
+514 ps here against 397 to 424 ps on top-route-9's database; with the
+tree's guides set on the band row, the same database gave 343 to 351 ps
+(the trial in top-route-13).
+
 Summary
 -------
 

@@ -39,6 +39,7 @@ top-route-10   horcajo_dps    sign-off (FAIL)  -6.3      -6.3     -18.2     0   
 top-route-11   horcajo_dps    sign-off (FAIL)  -27.6     -225.4   -17.1 sh. 0          0 s.  2,675 um2 cells, trial
 make-signoff-4 horcajo_dps    sign-off (FAIL)  +4.3      0        -51.9 sh. 0          0 s.  2,637 um2 cells
 top-route-12   horcajo_dps    sign-off (FAIL)  +4.3      0        +6.4 sh.  0          0 s.  2,642 um2 cells
+top-route-13   horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -75,6 +76,7 @@ Records:
 - top-route-10.rst: the inverter tree with region taps, trials at detailed routing and the full flow on the new lane view
 - mutants-3.rst: the lane's survivors against error and mode-change inputs, and the lane testbench as the lane's own bench
 - top-route-11.rst: the band tree on lines above the banks, the third form and the first layout through the ECO rounds, and a power grid for the lanes' new power
-- make-signoff-4.rst: make signoff from a clean checkout of bf916f3 (top-route-9's tree with the lane's new view and the new grid): shift hold missed, and core_clk worse than top-route-9 where the denser M7 straps pushed the tree's centre net onto M5
+- make-signoff-4.rst: make signoff from a clean checkout of bf916f3 (top-route-9's tree with the lane's new view and the new grid): shift hold missed, and core_clk worse than top-route-9 where the global router moved the band tree off the band (corrected in top-route-13)
 - top-route-12.rst: a last stage that repairs shift-mode hold on the routed top, on make-signoff-4's databases
 - lane-tree-1.rst: the lane's core_clk tree measured, and a faster clock gate with tighter gate clusters routed (a study, nothing built)
+- top-route-13.rst: the band tree's route guides set by the flow; core_clk insertion 579.8 ps (met) and skew 140.1 ps, every sign-off check passing but record and levels

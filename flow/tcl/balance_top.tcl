@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/horcajo_dps/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PARTITION_INSERTION)
 source $::env(PROJECT_DIR)/flow/tcl/clock_balance.tcl
+source $::env(PROJECT_DIR)/flow/tcl/trunk_guides.tcl
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -81,4 +82,5 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_state AFTER
 
+pin_trunk_guides
 write_db $::env(OUTPUT)

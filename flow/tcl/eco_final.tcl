@@ -9,6 +9,7 @@
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
+source $::env(PROJECT_DIR)/flow/tcl/trunk_guides.tcl
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -87,6 +88,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
 }
+pin_trunk_guides
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -9,6 +9,7 @@
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
+source $::env(PROJECT_DIR)/flow/tcl/trunk_guides.tcl
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -55,6 +56,7 @@ legalize_changed $block $before shift
 lassign [clear_changed_wires $block $before $pins_before] moved rerouted
 puts "ECO SHIFT HOLD $moved cells added, moved or resized, $rerouted nets with new guides"
 global_route -end_incremental -congestion_report_file reports/congestion_eco_shift_hold.rpt
+pin_trunk_guides 1
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

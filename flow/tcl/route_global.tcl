@@ -66,4 +66,9 @@ report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# The band tree's guides (top only: the lane has no band tree).
+if {[info exists trunk_buffer]} {
+    source $::env(PROJECT_DIR)/flow/tcl/trunk_guides.tcl
+    pin_trunk_guides
+}
 write_db $::env(OUTPUT)

@@ -20,7 +20,8 @@ levels, which is open on the lane's mutant row; its setup margin at SS is
 since top-route-9, whose last stage repairs the top against flat timing at
 the partition pins. The largest miss is the core clock across the levels:
 flat, its insertion is 684 ps and its skew 222 ps against 595 ps and 100 ps
-in top-route-9. Each open item is listed with its figure in signoff/pending.
+in top-route-9, and 579.8 ps and 140.1 ps in top-route-13, the flow of
+this commit (insertion met, skew open). Each open item is listed with its figure in signoff/pending.
 Under the release bars, which count each design's own bench alone, each
 level misses one bar: the lane its mutants (25 of 30 by the lane testbench)
 and the top its levels row, which follows from it (runs/release-bars-1.rst).
@@ -36,9 +37,17 @@ repairs shift-mode hold on extracted wires (5_7_eco_shift). Its layout
 without that stage, from a clean checkout (runs/make-signoff-4.rst), missed
 shift hold by 51.9 ps between the table and the AHB registers, and its
 core_clk came to 769.7 ps and 281.9 ps, worse than top-route-9, because the
-denser M7 straps pushed the tree's centre net onto M5. The last stage on
-those databases (runs/top-route-12.rst) removes the hold misses. The layout
-of record stays top-route-9, and the figures below are its own.
+global router moved the band tree's runs off the band (first put down to
+the denser M7 straps; the guides show otherwise). The last stage on those
+databases (runs/top-route-12.rst) removes the hold misses, and the flow now
+sets the band tree's route guides itself (flow/tcl/trunk_guides.tcl). The
+top built so on make-signoff-4's lane and placement (runs/top-route-13.rst)
+passes every sign-off check but record (a comparison with top-route-9's
+area, power and wire length) and levels, with setup +6.4 ps, hold +4.9 ps,
+IR drop 1.94%, flat timing passing, and core_clk at 579.8 ps and 140.1 ps.
+No `make signoff` has run on this commit, so the layout of record stays
+top-route-9, and the figures below are its own; where a row names
+top-route-13, that run's figure stands beside it.
 
 The fourth form of the tree (an inverter trunk and tree on lines above the
 banks, region taps and inverter-pair chains, commit cf0e616 and
@@ -75,8 +84,8 @@ estimates.
 | core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | +0.2 ps (SS), +172 ps (FF); flat +3.8 ps (SS) | top-route-9, flat-timing |
 | hold, horcajo_dps, func | >= 0 at every corner | +29.2 ps (SS), +19.8 ps (TT), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
 | hold, horcajo_dps, shift | >= 0 | +29.2 ps (SS), +10.8 ps (FF); flat +5.7 ps (SS) and +5.6 ps (FF) | top-route-9, flat-timing |
-| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps; fourth tree: 625.0 ps after its ECO rounds (top-route-11, sign-off FAIL), 584.5 ps at detailed routing | flat-clocks on top-route-9 and top-route-11; top-route-10 |
-| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6); fourth tree: 144.9 ps after its ECO rounds (top-route-11, sign-off FAIL), 134.9 ps at detailed routing | flat-clocks on top-route-9 and top-route-11; top-route-10 |
+| core_clk insertion across levels | under 595 ps | 684.3 ps (open, a lockup latch); top-route-13: 579.8 ps (met); partitions' registers 572.5 to 622.9 ps, SRAMs 597.9 ps; fourth tree: 625.0 ps after its ECO rounds (top-route-11, sign-off FAIL), 584.5 ps at detailed routing | flat-clocks on top-route-9, top-route-13 and top-route-11; top-route-10 |
+| core_clk skew across levels | under 100 ps | 221.5 ps (open; 224.3 ps in top-route-7, 320.8 ps in top-route-6); top-route-13: 140.1 ps (open, scan_lockup_0 against u_coef's access registers); fourth tree: 144.9 ps after its ECO rounds (top-route-11, sign-off FAIL), 134.9 ps at detailed routing | flat-clocks on top-route-9, top-route-13 and top-route-11; top-route-10 |
 | rx_clk insertion and skew | under 350 ps, under 80 ps | 145.6 to 147.6 ps, 24.9 to 25.1 ps in every lane | flat-clocks on top-route-9 |
 | Gray buses | delay under 800 ps, skew under 150 ps | 127.4 ps and 40.5 ps at worst (SS); 66.1 and 20.4 ps (FF) | doc/gray_buses.rst, top-route-9 |
 | static IR drop | 3% per rail, 1.0% in the lane | lane 0.41% VSS and VDD (lane-signoff-2; 0.38% and 0.33% in lane-route-4); top 1.92% from its 27 bumps (limit 2%; 1.62% VSS in top-route-7); 2.25% for both levels (VDD); with the lanes at their own bench's 12.36 mW the top reads 2.10% (top-route-11, old grid), and the grid of this commit 1.71% by our own drop script on a placed database (an estimate) | lane-route-4, top-route-9, top-route-11 |
@@ -128,16 +137,15 @@ Open (signoff/pending lists the sign-off items with their figures):
   registers alone would give about 90 ps of skew (89.6 ps estimated from
   top-route-11's west half), so the top's sinks and pins have about 10 ps
   left
-- the top on this flow: its layout from a clean checkout (make-signoff-4)
-  brought core_clk to 769.7 ps and 281.9 ps, because with M7 straps every
-  5.4 um the tree's centre net runs 172 um on M5 instead of 31 um, and the
-  quarters come 28 and 53 ps later than in top-route-9; the grid needs the
-  old M7 pitch beside the table's own grid, or M7 tracks kept for the tree.
-  With the shift stage the layout passes sign-off's slack check
-  (top-route-12), and no make signoff has run on this commit
+- the top on this flow: with the band tree's guides set by the flow,
+  core_clk insertion meets its limit (579.8 ps) and its skew is 140.1 ps
+  (top-route-13, a build on make-signoff-4's lane and placement); the
+  worst pair is a lockup latch of the top against an early register of the
+  table, and the partitions' registers alone span 426.2 to 555.8 ps. No
+  make signoff has run on this commit, so release 1.1 is not named yet
 - the top's IR drop with the lanes at their own bench's power: 1.94% with
-  the new grid (make-signoff-4, limit 2%), 2.10% with the old one
-  (top-route-11)
+  the new grid (make-signoff-4 and top-route-13, limit 2%), 2.10% with the
+  old one (top-route-11)
 - the lane's mutant shortfall of one, with the survivors' reasons; under the
   release bars, which count the lane testbench alone, it is the lane's only
   miss (lane-signoff-2)
