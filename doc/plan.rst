@@ -513,8 +513,11 @@ about 10 ps for the pins' spread and the top's sinks. The partition's own
 tree, taken above as it was built, is then the stage to shorten as well.
 
 With the band tree's guides set by the flow (top-route-13, the tree of
-top-route-9), flat at SS on sign-off's parasitics, the partitions'
-registers arrive 548.3 to 555.8 ps late, within 7.5 ps of each other
+top-route-9), flat at SS on sign-off's parasitics, the step from the
+centre buffer's output to the pin drivers' outputs takes 134.2 to 141.2 ps
+(156.7 to 198.7 ps in top-route-9; budget 110 ps with 10 ps of spread),
+the falling edge reaches the pins 30 ps after the rising one (34 ps in
+top-route-9), and the partitions' registers arrive 548.3 to 555.8 ps late, within 7.5 ps of each other
 across the eight lanes, and core_clk's insertion is 579.8 ps, inside its
 595 ps. The skew is 140.1 ps: its worst pair is a lockup latch of the top
 (scan_lockup_0, 579.8 ps late) against a register of the table

@@ -93,6 +93,14 @@ rx_clk insertion, skew      145.5 to 146.4 ps,    \-                    145.6 to
                             24.9 to 25.1 ps                             24.9 to 25.1 ps
 =========================== ===================== ===================== =====================
 
+Stage by stage on the same netlists and parasitics (late, SS, at each
+driver's output): the centre buffer at 189.8 ps rising (207.7 ps
+falling), the quarters at 254.7 and 256.5 ps, the eighths at 294.9 to
+297.7 ps and the pin drivers at 324.0 to 331.0 ps rising, 353.6 to 361.3
+ps falling; the local tap at 363.0 ps rising and 412.5 ps falling. From
+the centre to the pins that is 134.2 to 141.2 ps (156.7 to 198.7 ps in
+top-route-9, 110 ps in the plan's budget).
+
 Insertion meets its limit for the first time on a signed-off top. The
 skew misses: its worst pair is scan_lockup_0 (late, 579.8 ps) against
 u_coef/access_read_data[4] (early), and the partitions' registers alone
@@ -129,9 +137,12 @@ DRC, LVS               pass                                   pass
 at SS, hold +5.8 ps at FF (func); setup +6.6 ps at SS and hold +4.9 ps at
 FF (shift).
 
-``make slvt-share`` passed: 2.92% of 230,534 cells (1.88% of the top's
-own).
+On the same databases: ``make slvt-share`` passed (2.92% of 230,534
+cells, 1.88% of the top's own), ``make gray-report`` passed (127.4 ps and
+40.5 ps at worst, SS), ``make scan-shift-top`` passed (8 of 8 chains,
+44,809 scan flops) and ``make four-state-top`` passed (7 of 7 control
+outputs).
 
 Not run here: the lane's own sign-off (make-signoff-4's is beside it,
-unchanged), views, scan shift, four-state, the Gray report and the checks
-on bad inputs; the clean-checkout ``make signoff`` runs them all.
+unchanged), views and their load test, and the checks on bad inputs; the
+clean-checkout ``make signoff`` runs them all.
