@@ -146,3 +146,30 @@ outputs).
 Not run here: the lane's own sign-off (make-signoff-4's is beside it,
 unchanged), views and their load test, and the checks on bad inputs; the
 clean-checkout ``make signoff`` runs them all.
+
+A variant not taken
+-------------------
+
+A second top on the same flow used BUFx4f_ASAP7_75t_L for the taps' delay
+buffers instead of BUFx4_ASAP7_75t_L, since the Liberty tables at SS give
+it about 1 ps between its rise and fall delays against 2.5 to 4 ps, for
+the lockup latches, which take the falling edge. It was built from the
+clock tree stage on (6 threads, its 5_5_eco_final route killed once for
+memory and run again) and stopped after 5_5_eco_final for lack of time.
+Flat clocks at SS on the flow's own extraction of the 5_5_eco_final
+databases of both tops (the lanes' sign-off netlist and parasitics):
+
+=========================== ===================== =====================
+sinks                       top-route-13          BUFx4f variant
+=========================== ===================== =====================
+top registers               419.7 to 577.8 ps     428.0 to 626.3 ps
+partitions' registers late  547.9 to 554.8 ps     553.8 to 564.8 ps
+core_clk insertion, skew    577.8 ps, 138.7 ps    626.3 ps, 176.5 ps
+=========================== ===================== =====================
+
+The variant is worse: its latest sink, scan_lockup_3, comes 48 ps after
+top-route-13's latest, so the delay cell was not the cause of the
+lockup latches' lateness, and the flow keeps BUFx4. The extraction at
+5_5_eco_final reads 2.0 ps and 1.4 ps under sign-off's figures on
+top-route-13 (579.8 ps and 140.1 ps).
+

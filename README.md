@@ -116,7 +116,7 @@ models of the lane ordering rules, the Python reference model, the full RTL of
 both levels, the top-level testbench (twelve runs), the lane testbench (twelve
 runs, the lane's own bench) and the long skew bench, constraints for both
 modes, the flow from synthesis to GDS at both levels with the top's own clock
-trunk, shift-mode hold repair and a scripted ECO on the routed top (5_3_eco,
+trunk and the band tree's route guides, shift-mode hold repair and a scripted ECO on the routed top (5_3_eco,
 5_4_eco_route, 5_5_eco_final) and a last round against flat timing at the
 partition pins (5_6_flat_eco) and shift-mode hold on extracted wires
 (5_7_eco_shift), the bump feed points (make bump-sources), the
