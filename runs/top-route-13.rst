@@ -101,7 +101,7 @@ ps falling; the local tap at 363.0 ps rising and 412.5 ps falling. From
 the centre to the pins that is 134.2 to 141.2 ps (156.7 to 198.7 ps in
 top-route-9, 110 ps in the plan's budget).
 
-Insertion meets its limit for the first time on a signed-off top. The
+Insertion meets its limit for the first time on a top run through sign-off. The
 skew misses: its worst pair is scan_lockup_0 (late, 579.8 ps) against
 u_coef/access_read_data[4] (early), and the partitions' registers alone
 span 426.2 ps early to 555.8 ps late. The lanes' late arrivals now lie

@@ -21,7 +21,8 @@ since top-route-9, whose last stage repairs the top against flat timing at
 the partition pins. The largest miss is the core clock across the levels:
 flat, its insertion is 684 ps and its skew 222 ps against 595 ps and 100 ps
 in top-route-9, and 579.8 ps and 140.1 ps in top-route-13, the flow of
-this commit (insertion met, skew open). Each open item is listed with its figure in signoff/pending.
+this commit (insertion met, skew open). Each open item is listed with its
+figure in signoff/pending.
 Under the release bars, which count each design's own bench alone, each
 level misses one bar: the lane its mutants (25 of 30 by the lane testbench)
 and the top its levels row, which follows from it (runs/release-bars-1.rst).
