@@ -517,14 +517,37 @@ top-route-9), flat at SS on sign-off's parasitics, the step from the
 centre buffer's output to the pin drivers' outputs takes 134.2 to 141.2 ps
 (156.7 to 198.7 ps in top-route-9; budget 110 ps with 10 ps of spread),
 the falling edge reaches the pins 30 ps after the rising one (34 ps in
-top-route-9), and the partitions' registers arrive 548.3 to 555.8 ps late, within 7.5 ps of each other
+top-route-9), and the partitions' sinks arrive 548.3 to 555.8 ps late, within 7.5 ps of each other
 across the eight lanes, and core_clk's insertion is 579.8 ps, inside its
 595 ps. The skew is 140.1 ps: its worst pair is a lockup latch of the top
 (scan_lockup_0, 579.8 ps late) against a register of the table
-(u_coef/access_read_data[4], 420.2 ps early), and the partitions'
-registers alone span 426.2 ps early to 555.8 ps late. What is left is the
-top's own sinks, which have to come inside the partitions' span, and the
-partition's own tree (lane-tree-1).
+(u_coef/access_read_data[4], 420.2 ps early), and the partitions' sinks
+alone span 426.2 ps early to 555.8 ps late.
+
+Split by sink group on the same figures (runs/skew-split-1.rst), the
+partitions' latest sinks are their lockup latches, which open on the
+falling edge; their rising-edge registers end at 522.7 to 529.6 ps and
+alone give 78.4 ps of skew, while with the latches the partitions give
+104.6 ps. Each buffer passes the falling edge a little more slowly, so a
+latch ends 42.9 ps after a register on its leaf, 29.6 ps of it from the
+top's tree. The next form therefore needs three things, in this order:
+
+============================== ====================== ==================
+stage                          top-route-13           aim
+============================== ====================== ==================
+falling edge after the rising  +29.6 ps               under 5 ps
+edge at the partition pins
+partitions' sinks, late        522.7 to 555.8 ps      522.7 to 530 ps
+top registers, early to late   420.2 to 555.6 ps      426 to 530 ps
+SRAM clock pins                441.2 to 555.7 ps      426 to 530 ps
+top lockup latches, late       up to 579.8 ps         under 530 ps
+skew                           140.1 ps               about 80 ps
+============================== ====================== ==================
+
+The partition's own tree stays as it is on these figures: its registers
+give 78.4 ps across the eight lanes. A tree that passes both edges alike
+(inverter pairs, as the fourth form had) is the first step; the top's own
+sinks are then brought inside the lanes' span on extracted wires.
 
 rx_clkN
 ~~~~~~~

@@ -80,3 +80,4 @@ Records:
 - top-route-12.rst: a last stage that repairs shift-mode hold on the routed top, on make-signoff-4's databases
 - lane-tree-1.rst: the lane's core_clk tree measured, and a faster clock gate with tighter gate clusters routed (a study, nothing built)
 - top-route-13.rst: the band tree's route guides set by the flow; core_clk insertion 579.8 ps (met) and skew 140.1 ps, every sign-off check passing but record and levels
+- skew-split-1.rst: top-route-13's flat core_clk skew split by sink group; the lanes' lockup latches and the falling edge's lag in the buffer tree (a study, nothing built)

@@ -93,6 +93,12 @@ rx_clk insertion, skew      145.5 to 146.4 ps,    \-                    145.6 to
                             24.9 to 25.1 ps                             24.9 to 25.1 ps
 =========================== ===================== ===================== =====================
 
+The check's groups count each lane's lockup latch with its registers: the
+partitions' latest figures above (548.3 to 555.8 ps) are those latches,
+which open on the falling edge, and the lanes' rising-edge registers end
+at 522.7 to 529.6 ps (runs/skew-split-1.rst, a later study on these
+netlists and parasitics).
+
 Stage by stage on the same netlists and parasitics (late, SS, at each
 driver's output): the centre buffer at 189.8 ps rising (207.7 ps
 falling), the quarters at 254.7 and 256.5 ps, the eighths at 294.9 to
