@@ -93,3 +93,30 @@ What it shows
 - The lane's own tree need not change for the limit on these figures: its
   registers give 78.4 ps across the eight lanes, about 20 ps under the
   limit.
+
+A what-if on the same netlists
+------------------------------
+
+In the same OpenSTA session, the 31 drivers of the top's tree on the way
+to the pins, the SRAMs' band buffers and the far taps (BUFx16f and
+BUFx12f) were swapped for INVx13_ASAP7_75t_SL with ``replace_cell``, on the
+same wires and parasitics, so that every path from the mux to a partition
+pin passes eight inverters. No layout was built. Flat clocks at SS:
+
+=============================== ============= ========= ==================================
+sinks                           insertion ps  skew ps   note
+=============================== ============= ========= ==================================
+partitions' registers           547.0         96.4      worst pair two deskew registers;
+                                                        lanes 409.8 to 417.9 ps early,
+                                                        536.2 to 547.0 ps late
+all                             606.1         156.9     a table register late; the taps'
+                                                        chains were set for the buffers
+=============================== ============= ========= ==================================
+
+The lockup latches stop being the lanes' latest sinks (u_lane1/scan_lockup_0
+at 534.0 ps on its falling edge against 518.7 ps on its rising edge), but
+the gap between late and early arrival at lane 1's pin grows from 41.6 ps
+to 70.4 ps, so the partitions give 96.4 ps rather than about 80. That
+growth was not traced; the inverters' larger inputs on wires sized for
+buffers are one candidate. An inverter tree has to be sized for its own
+wires, and this swap is no estimate of one.
