@@ -40,6 +40,7 @@ top-route-11   horcajo_dps    sign-off (FAIL)  -27.6     -225.4   -17.1 sh. 0   
 make-signoff-4 horcajo_dps    sign-off (FAIL)  +4.3      0        -51.9 sh. 0          0 s.  2,637 um2 cells
 top-route-12   horcajo_dps    sign-off (FAIL)  +4.3      0        +6.4 sh.  0          0 s.  2,642 um2 cells
 top-route-13   horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
+make-signoff-5 horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -81,3 +82,5 @@ Records:
 - lane-tree-1.rst: the lane's core_clk tree measured, and a faster clock gate with tighter gate clusters routed (a study, nothing built)
 - top-route-13.rst: the band tree's route guides set by the flow; core_clk insertion 579.8 ps (met) and skew 140.1 ps, every sign-off check passing but record and levels
 - skew-split-1.rst: top-route-13's flat core_clk skew split by sink group; the lanes' lockup latches and the falling edge's lag in the buffer tree (a study, nothing built)
+- make-signoff-5.rst: make signoff from a clean checkout of 2a661fd, whose top came out identical with top-route-13; the layout of release 1.1
+- release-bars-2.rst: both levels under the release bars, on make-signoff-5's databases
