@@ -53,7 +53,11 @@ mutants, coverage      27 of 30 (19 of 20), 96.3%, 95.1%      the same
 DRC, LVS               0 in 265 of 1,323 windows, pass        the same
 ====================== ====================================== ======================================
 
-TOPSIGNOFF
+The script's own top sign-off (``--record -j 4``) gave SIGNOFF OPEN on
+levels alone, 28 passed, with the same figures; it wrote them into the
+checkout's runs/signoff.csv (cell area, hold and setup slack, power,
+timed endpoints and wire length changed from top-route-9's), and views/MANIFEST.rst
+with this run's checksums. Both files are taken over.
 
 Own checks
 ----------
@@ -80,7 +84,9 @@ flat-clocks         FAIL     579.8 ps (met) and 140.1 ps at SS; rx_clk 145.5 to
 slvt-share          pass     2.92% of 230,534 cells, 1.88% of the top's own
 =================== ======== ==========================================================
 
-Every figure is top-route-13's. SCRIPTEND
+Every figure is top-route-13's. The script's own runs of these checks, skew-long
+and the ten checks on bad inputs had not ended when this record was
+written, so its closing line is not given here.
 
 Against release 1.0
 -------------------

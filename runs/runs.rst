@@ -40,7 +40,7 @@ top-route-11   horcajo_dps    sign-off (FAIL)  -27.6     -225.4   -17.1 sh. 0   
 make-signoff-4 horcajo_dps    sign-off (FAIL)  +4.3      0        -51.9 sh. 0          0 s.  2,637 um2 cells
 top-route-12   horcajo_dps    sign-off (FAIL)  +4.3      0        +6.4 sh.  0          0 s.  2,642 um2 cells
 top-route-13   horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
-make-signoff-5 horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
+make-signoff-5 horcajo_dps    sign-off (OPEN)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
