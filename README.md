@@ -23,9 +23,10 @@ the core clock across the levels: flat, its insertion is 579.8 ps (limit
 595 ps, met) and its skew 140.1 ps against 100 ps (684.3 ps and 221.5 ps in
 top-route-9, 685.3 ps and 224.3 ps at release 1.0). Each open item is
 listed with its figure in signoff/pending. Under the release bars, which
-count each design's own bench alone, each level misses one bar: the lane
-its mutants (25 of 30 by the lane testbench) and the top its levels row,
-which follows from it (runs/release-bars-2.rst).
+count each design's own bench alone, the lane misses its mutant bar (25 of
+30 by the lane testbench) and the top its levels row, which follows from
+it, and its record row, which compared with top-route-9's figures before
+this run's were recorded (runs/release-bars-2.rst).
 
 The flow builds the top's clock tree of top-route-9 (a buffered trunk to
 the band centre, a binary tree to the partition pins and taps for the
