@@ -5,8 +5,11 @@ Release 1.1 of horcajo-dps is the design of commit 2a661fd: its RTL,
 testbenches, constraints, flow, scripts and sign-off configuration. The
 commits after it that add this document, the make-signoff-5 record and
 that run's runs/signoff.csv and views/MANIFEST.rst change only documents
-and run records. A clean checkout of 2a661fd rebuilt every figure of the
-README in ``make signoff`` (runs/make-signoff-5.rst).
+and run records. A clean checkout of 2a661fd gave, in ``make signoff``,
+lane-route-4's lane again, a top identical with top-route-13, and every
+figure that the README quotes from make-signoff-5; the script's own
+checks were also run by hand on that checkout's files
+(runs/make-signoff-5.rst).
 
 The release is not signed off. Sign-off gives OPEN at the lane, on its
 mutant row, and OPEN at the top, on its levels row, which follows from the
