@@ -84,12 +84,24 @@ mutants, lane            25 of 30                  25 of 30 (the lane          2
 power at TT              112.3 mW                  150.7 mW                    reported
 ======================== ========================= =========================== ==============
 
-Every figure that release 1.0 met stays met. Setup at SS is 3.7 ps
-smaller, and the top's VDD drop 0.02 points higher with the lanes now
-counted at their own bench's 12.36 mW instead of 7.57 mW; the power
-figure rises by the same change of bench (8 x 4.79 = 38.3 mW), while the
-top's own cells draw 6.26 mW, as before. Paths through the SRAMs rest on
-their typical-only views and are estimates.
+Every figure that release 1.0 met stays met, and none is worse on the
+same footing. Three read worse as printed:
+
+- Setup at SS, +6.4 ps against +10.1. Release 1.0's figure was read
+  through the old lane view, whose setup at the partition pins was up to
+  109 ps optimistic (runs/top-route-8.rst, runs/lane-view-1.rst); flat
+  setup, which reads the pins without any view, went from -30.0 ps to
+  +5.6 ps.
+- The top's VDD drop, 1.94% against 1.92%. Release 1.0's was read with
+  the lanes at 7.57 mW, on the top's workload; the lanes now count at
+  their own bench's 12.36 mW. At that lane power the grid of release 1.0
+  read 2.10% (runs/top-route-11.rst).
+- Power, 150.7 mW against 112.3 mW. The lanes' new bench accounts for
+  8 x 4.79 = 38.3 mW; the top's own cells draw 6.26 mW against 6.25 mW
+  in top-route-9.
+
+Paths through the SRAMs rest on their typical-only views and are
+estimates.
 
 Hand-off
 --------
