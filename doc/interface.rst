@@ -109,15 +109,17 @@ issued. The release carries E. Each lane then decides once, for E alone:
   words are accumulated for E, the lane counts a zero-filled packet and the
   frame is flagged.
 
-The decision takes the packet out of the comparison, so the next packet
-becomes the head while the released one is still being accumulated. The lane's
-own expected position advances to E + 1 at that decision. A packet
-for E that completes after the release is behind and is discarded. A head ahead
-of E stays and is used at its own position. So no word is lost, repeated or
-credited to another pixel, subframe or frame, and a lane that stops never stalls
-the others.
+The decision takes the packet out of the comparison, so the next packet becomes
+the head while the released one is still being accumulated. The lane takes E
+from seq_pos in every slot that does not release and judges no head from a
+release until its next slot, since only the sequencer knows where a frame ends.
+A packet for E that completes after the release is behind and is discarded. A
+head ahead of E stays and is used at its own position. So no word is lost,
+repeated or credited to another pixel, subframe or frame, and a lane that stops
+never stalls the others.
 
-seq_have answers for the seq_pos that the lane last sampled. After each release
+seq_have answers for the seq_pos that the lane last sampled, and is low from a
+release until the lane's next slot. After each release
 the sequencer ignores seq_have for 16 cycles, so that a lane's answer for the
 previous position never starts the deadline of the next one.
 

@@ -49,9 +49,8 @@ module dps_deskew_fifo (
 
     // LANE EXPECTED POSITION, UPDATED AT PHASE 0
     reg [17:0] expected;
-    reg        own_valid;              // expected comes from the last release
+    reg        expected_valid;         // seq_pos of a slot without a release
     reg        sync_active;
-    reg        released_in_sync;
 
     // DISCARD CHECK, ONE CYCLE BEHIND
     reg        discard_request;
@@ -75,16 +74,14 @@ module dps_deskew_fifo (
     wire [17:0] head = queue_position[0];
     wire  [3:0] tag_difference = head[17:14] - expected[17:14];
     wire        head_behind = (tag_difference == 4'd0) ? (head[13:0] < expected[13:0]) : tag_difference[3];
-    wire        head_unwanted = sync_active ? (head[13:0] != 14'd0) : head_behind;
-    wire        head_held = queue_valid[0] && !head_unwanted;
+    wire        head_unwanted = sync_active ? (head[13:0] != 14'd0) : (expected_valid && head_behind);
+    wire        head_held = queue_valid[0] && (sync_active || expected_valid) && !head_unwanted;
 
     // RELEASE DECISION
     wire decide = slot_start && seq_rel;
     wire take_head = decide && queue_valid[0] && (head == seq_pos);
     wire discard_head = discard_request && !head_moved && !slot_start;
     wire queue_pop = take_head || discard_head;
-
-    wire [17:0] position_after = (seq_pos[13:0] == 14'h3FFF) ? {seq_pos[17:14] + 4'd1, 14'd0} : {seq_pos[17:14], seq_pos[13:0] + 14'd1};
 
     // WORD SOURCE FOR A POP
     wire use_current = (current_count != 6'd0);
@@ -182,38 +179,22 @@ module dps_deskew_fifo (
     end
 
     // EXPECTED POSITION
-    // Position and resync are taken at phase 0 only, so they cannot change
-    // between the discard check and the discard.
+    // Only the sequencer knows where a frame ends, so the lane takes E from
+    // seq_pos in every slot without a release and judges no head from a
+    // release until the next slot.
     always @(posedge clk) begin
         if (!rst_n) begin
-            own_valid <= 1'b0;
+            expected_valid <= 1'b0;
             sync_active <= 1'b0;
-            released_in_sync <= 1'b0;
         end else if (slot_start) begin
-            if (decide)
-                own_valid <= 1'b1;
-            else if (seq_sync && !released_in_sync)
-                own_valid <= 1'b0;
-
-            if (!seq_sync) begin
-                sync_active <= 1'b0;
-                released_in_sync <= 1'b0;
-            end else if (decide) begin
-                sync_active <= 1'b0;
-                released_in_sync <= 1'b1;
-            end else begin
-                sync_active <= !released_in_sync;
-            end
+            expected_valid <= !seq_rel;
+            sync_active <= seq_sync && !seq_rel;
         end
     end
 
     always @(posedge clk) begin
-        if (slot_start) begin
-            if (decide)
-                expected <= position_after;
-            else if (!own_valid || (seq_sync && !released_in_sync))
-                expected <= seq_pos;
-        end
+        if (slot_start)
+            expected <= seq_pos;
     end
 
     // The head is checked against the expected position in one cycle and
