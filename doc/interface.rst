@@ -128,9 +128,12 @@ Gap timeout and resynchronization
 
 After a core reset, after an aborted frame, and while ``CTRL.enable`` = 0, the
 sequencer is in resync: lanes discard every head that is not at subframe 0,
-packet 0, and the sequencer adopts the tag of the lowest-numbered lane that holds
-such a packet, then releases it as above. frame_sync is high for 16 core cycles
-when resync starts and again when each frame's first position is released.
+packet 0, and the sequencer adopts the tag of the lowest-numbered lane that
+holds such a packet, then releases it as above. A lane in resync also discards a
+head at subframe 0, packet 0 once another packet completes behind it, so while
+the sequencer cannot leave resync a lane keeps only its newest frame start.
+frame_sync is high for 16 core cycles when resync starts and again when each
+frame's first position is released.
 
 Once a frame has released its first position, and until it releases its last,
 a gap timer runs from each release. If no lane holds E within 2,048 core cycles

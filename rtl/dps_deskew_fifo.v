@@ -74,7 +74,7 @@ module dps_deskew_fifo (
     wire [17:0] head = queue_position[0];
     wire  [3:0] tag_difference = head[17:14] - expected[17:14];
     wire        head_behind = (tag_difference == 4'd0) ? (head[13:0] < expected[13:0]) : tag_difference[3];
-    wire        head_unwanted = sync_active ? (head[13:0] != 14'd0) : (expected_valid && head_behind);
+    wire        head_unwanted = sync_active ? ((head[13:0] != 14'd0) || queue_valid[1]) : (expected_valid && head_behind);
     wire        head_held = queue_valid[0] && (sync_active || expected_valid) && !head_unwanted;
 
     // RELEASE DECISION
@@ -181,7 +181,9 @@ module dps_deskew_fifo (
     // EXPECTED POSITION
     // Only the sequencer knows where a frame ends, so the lane takes E from
     // seq_pos in every slot without a release and judges no head from a
-    // release until the next slot.
+    // release until the next slot. In resync a frame start is dropped as
+    // soon as a packet completes behind it, so a lane that waits for the
+    // enable keeps the newest frame start alone and never fills up.
     always @(posedge clk) begin
         if (!rst_n) begin
             expected_valid <= 1'b0;
