@@ -269,8 +269,8 @@ hresetn     async assert AHB registers and the     8 hclk cycles      core side 
 hresetn is released on a rising hclk edge, as AHB-Lite requires. The register
 file resets on the port itself and its release is timed against hclk like any
 AHB input, so a transfer in the first cycle after the reset is served. The hclk
-side of each crossing resets through the AHB reset synchronizer, which also
-takes an assertion while hclk is stopped.
+side of each crossing resets through the AHB reset synchronizer from the next
+rising hclk edge, also when hresetn was asserted while hclk was stopped.
 
 Each clock must run during its reset for the minimum length. After core_rst_n
 ends, the core side reloads its whole configuration from the AHB registers

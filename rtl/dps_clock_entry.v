@@ -36,7 +36,7 @@ module dps_clock_entry (
         .rst_out_n (core_reset_sync_n)
     );
 
-    dps_reset_sync u_ahb_reset_sync (
+    dps_reset_sync #(.CLOCKED_ASSERT(1)) u_ahb_reset_sync (
         .clk       (ahb_clock),
         .rst_in_n  (hresetn),
         .rst_out_n (ahb_reset_n)

@@ -50,7 +50,7 @@ module dps_lane #(
         .clk_out     (rx_domain_clk)
     );
 
-    dps_reset_sync u_rx_reset_sync (
+    dps_reset_sync #(.CLOCKED_ASSERT(1)) u_rx_reset_sync (
         .clk       (rx_domain_clk),
         .rst_in_n  (rx_rst_n),
         .rst_out_n (rx_domain_rst_n)
