@@ -367,8 +367,8 @@ Each clock must run during its reset for the minimum length. core_rst_n is
 synchronized once in the clock entry at the northeast corner and reaches the
 lanes through a pipeline of core_clk registers. Each lane synchronizes its own
 rx_rst_nN. The register file resets on the hresetn port itself, and the hclk
-side of each crossing resets through the AHB reset synchronizer, which also
-takes an assertion while hclk is stopped.
+side of each crossing resets through the AHB reset synchronizer from the next
+rising hclk edge, also when hresetn was asserted while hclk was stopped.
 
 The block guarantees the following after each reset:
 
@@ -384,11 +384,12 @@ The block guarantees the following after each reset:
   the reset ends. Its packets in flight are lost and their positions
   zero-filled. A lane whose rx_clkN stays stopped stays in flush, and the
   release deadline zero-fills its positions.
-- hresetn. During the reset ahb_hreadyout is 1 and ahb_hresp is OKAY, and
-  transfers are ignored. A transfer in the first cycle after the reset is
-  served. The registers read their reset values while the core side runs on
-  with its last configuration until CTRL or SUBFRAMES is written again. The
-  event counters are not cleared.
+- hresetn. The register file takes hresetn at the next rising hclk edge: from
+  the first hclk edge of the reset, ahb_hreadyout is 1, ahb_hresp OKAY and irq
+  low; before that edge they keep their values. Transfers are ignored, and a
+  transfer in the first cycle after the reset is served. The registers read
+  their reset values while the core side runs on with its last configuration
+  until CTRL or SUBFRAMES is written again. The event counters are not cleared.
 
 The specification sets no order between the resets, and each may be applied
 alone. At power-up we apply them as follows:

@@ -64,9 +64,9 @@ marks a good packet.
 
 A packet is discarded, and counted as a CRC error, when its CRC fails, when it
 has more or fewer than 32 data words, when an SOP arrives inside it, or when a
-control word of an unknown type arrives inside it. Data words and EOPs outside
-a packet are ignored. A discarded packet leaves its position empty, which is
-then zero-filled as below.
+control word of an unknown type arrives inside it. Data words, EOPs and control
+words of an unknown type outside a packet are ignored and not counted. A
+discarded packet leaves its position empty, which is then zero-filled as below.
 
 Sender rules
 ~~~~~~~~~~~~
@@ -133,7 +133,8 @@ holds such a packet, then releases it as above. A lane in resync also discards a
 head at subframe 0, packet 0 once another packet completes behind it, so while
 the sequencer cannot leave resync a lane keeps only its newest frame start.
 frame_sync is high for 16 core cycles when resync starts and again when each
-frame's first position is released.
+frame's first position is released. frame_sync is low from the third rising
+core_clk edge after core_rst_n falls until the reset ends.
 
 Once a frame has released its first position, and until it releases its last,
 a gap timer runs from each release. If no lane holds E within 2,048 core cycles
@@ -255,15 +256,15 @@ Resets
 =========== ============ ========================= ================== ================================================
 reset       kind         clears                    minimum length     what stays
 =========== ============ ========================= ================== ================================================
-core_rst_n  async assert core domain, every        32 core_clk cycles AHB registers; rx sides; bank contents
-            sync release elastic buffer by its
-                         flush handshake
+core_rst_n  async assert core domain, every        32 core_clk cycles AHB registers; rx sides; bank contents; the
+            sync release elastic buffer by its                        coefficient table; a commit posted before the
+                         flush handshake                              reset is written after it
 rx_rst_nN   async assert lane N receiver and both  5 rx_clkN cycles   everything else; lane N's packets in flight are
             sync release sides of its elastic                         lost and their positions zero-filled
                          buffer
-hresetn     async assert AHB registers and the     8 hclk cycles      core side keeps its last configuration
-            sync release hclk side of every
-                         crossing
+hresetn     async assert AHB registers and the     8 hclk cycles      core side keeps its last configuration; a commit
+            sync release hclk side of every                           still pending at hresetn is either written whole
+                         crossing                                     or dropped
 =========== ============ ========================= ================== ================================================
 
 hresetn is released on a rising hclk edge, as AHB-Lite requires. The register
@@ -292,8 +293,10 @@ No port accepts a transfer while the logic behind it is in reset:
 - Lane N's words are ignored during rx_rst_nN and until the flush handshake of
   its elastic buffer completes (at most 16 core cycles plus 4 rx_clk cycles
   after the reset ends).
-- During hresetn ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY, and transfers
-  are ignored. In the first cycle after hresetn ends, transfers are served.
+- The register file takes hresetn at the next rising hclk edge: from the first
+  hclk edge of the reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` OKAY and ``irq``
+  low; before that edge they keep their values. Transfers are ignored. In the
+  first cycle after hresetn ends, transfers are served.
 - While the core domain is in reset, or has not finished its configuration
   reload, a coefficient access gets an ERROR response. Register accesses are
   served.
@@ -312,7 +315,10 @@ offset name             type  reset        fields
 0x000  ID               RO    0x48445053   block identifier
 0x004  CTRL             RW    0x0          [0] enable: the sequencer leaves resync only while it is 1
 0x008  SUBFRAMES        RW    0x7FF        [10:0] subframes per frame minus one
-0x00C  STATUS           RO    \-           [0] core ready (out of reset, configuration loaded), [1] table access pending
+0x00C  STATUS           RO    \-           [0] core ready (out of reset, configuration loaded), [1] table access
+                                           pending: 1 from a window commit or read (one answered with ERROR
+                                           too) until at most 8 hclk cycles after the table has been written
+                                           or read, and for up to 8 hclk cycles after hresetn
 0x010  IRQ_STATUS       W1C   0x0          [0] frame done, [1] frame error, [2] results dropped, [3] frame aborted
 0x014  IRQ_ENABLE       RW    0x0          [3:0] as IRQ_STATUS
 0x018  FRAME_COUNT      RO    0x0          [15:0] frames solved, modulo 2^16
@@ -322,20 +328,30 @@ offset name             type  reset        fields
 0x02C  RESIDUE_ERRORS   RO    0x0          [15:0] results with a residue error, saturating
 0x030  DROPPED_FRAMES   RO    0x0          [15:0] frames whose results were dropped, saturating
 0x034  ABORTED_FRAMES   RO    0x0          [15:0] frames aborted by the gap timeout, saturating
-0x038  COUNTER_CLEAR    WO    \-           writing any value clears 0x018 to 0x034
+0x038  COUNTER_CLEAR    WO    \-           writing any value clears 0x018 to 0x034, reads zero
 0x800  COEF             RW    \-           coefficient window, 0x800 + 32 x bin + 4 x word
 ====== ================ ===== ============ ==============================================================
 
+Bits not shown read zero and ignore writes.
+
 ``irq`` is high while (IRQ_STATUS & IRQ_ENABLE) is not zero. Event counters are
 kept in the core domain and copied to the hclk side within 64 hclk cycles.
-core_rst_n clears them; hresetn does not.
+core_rst_n clears them; hresetn does not. After a write to ``COUNTER_CLEAR``,
+reads may show the earlier counts for up to 64 hclk cycles. hclk may stop at
+any time. Counters and IRQ_STATUS catch up within 64 hclk cycles after it runs
+again. core_rst_n discards events that have not yet reached IRQ_STATUS, with
+the counters.
 
 ``CTRL`` and ``SUBFRAMES`` take effect at the next frame's first position. A
 frame in progress keeps the values it started with. After hresetn alone the
 registers read their reset values while the core side runs on with its last
-configuration, until software writes ``CTRL`` or ``SUBFRAMES`` again.
+configuration, until software writes ``CTRL`` or ``SUBFRAMES`` again. A write
+of ``CTRL`` or ``SUBFRAMES`` sends both registers to the core side, so after
+hresetn software writes both.
 
-The frame error bit and ``IRQ_STATUS.frame_error`` follow zero-filled releases.
+The frame error bit follows zero-filled releases. ``IRQ_STATUS.frame_error`` is
+set together with frame_done when a frame with a zero-filled position ends its
+solve pass. An aborted frame sets frame_aborted alone.
 ``FRAME_COUNT`` and ``IRQ_STATUS.frame_done`` count every frame whose solve pass
 ended, dropped frames included. Packets discarded because they are behind the
 expected position are not counted.
@@ -353,6 +369,7 @@ a commit is pending waits, with ``ahb_hreadyout`` low, until the first commit is
 done. A read of the window fetches the table word after any pending commit and
 outside a solve pass, so it may wait up to one solve pass (about 2.1 us with the
 pause budget spent), and returns the table's content, never the staging line's.
+hresetn clears the staging line to zero.
 
 Top-level ports (horcajo_dps)
 -----------------------------
@@ -448,10 +465,10 @@ Lane command timing
 
 The top keeps the command fields (seq_rel, seq_pos, seq_acc, seq_first,
 seq_acc_addr, seq_sol, seq_sol_addr) stable for 8 cycles from lane 0's slot
-strobe, and drives seq_slot to lane N N cycles after lane 0's. Each lane
-samples the command in the cycle of its own seq_slot at its pin register. seq_sync
-is a level. seq_have and seq_head_tag are levels that follow the lane's state
-within 4 cycles.
+strobe, and drives seq_slot to lane N N cycles after lane 0's. Each lane samples
+the command in the cycle of its own seq_slot at its pin register. seq_sync is a
+level, and it is low in every release slot. seq_have and seq_head_tag are levels
+that follow the lane's state within 4 cycles.
 
 Lane phase 0 is the cycle in which the lane's seq_slot pin register is high.
 The bank pins present the accumulate read in phase 1, the solver read in phase
