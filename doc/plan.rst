@@ -666,7 +666,13 @@ and pipelines it to every lane in core_clk registers, and the lane registers it
 again at its pin.
 
 Every register has a synchronous reset or none, except the reset synchronizers,
-because the ASAP7 scan flop has no asynchronous reset.
+because the ASAP7 scan flop has no asynchronous reset. A synchronizer's output
+that asserts between clock edges reaches the loads of a synchronous reset in
+different cycles, so the rx and AHB synchronizers, whose outputs feed only
+synchronous resets, take the assertion on the next edge through a second
+stage without a clear. The core synchronizer keeps its asynchronous output,
+which feeds the first flop of the core reset pipeline and the m_axis_tvalid
+gate.
 
 Scan
 ----
@@ -689,8 +695,10 @@ Scan
   have different insertion, and the latch gives the later stage half a cycle.
 - No chain ends on a synchronizer's first stage, so that stage drives only its
   second stage.
-- Reset synchronizers stay off the chains. They need an asynchronous assert,
-  and shifting through them would reset the logic behind them during a load.
+- Reset synchronizer stages with a clear stay off the chains. They need an
+  asynchronous assert, and shifting through them would reset the logic behind
+  them during a load. The second stage of the rx and AHB synchronizers has no
+  clear and is a scan flop like any other.
 
 Placement rules
 ---------------
