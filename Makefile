@@ -35,3 +35,4 @@ include flow/sim.mk
 include flow/views.mk
 include flow/gray_doc.mk
 include flow/skew.mk
+include flow/reset_edge.mk
