@@ -409,8 +409,11 @@ module dps_lane_reset_edge_tb;
             $display("reset %0d: rx_rst_n fell %0d ps before an rx_clk edge, write_request held at %0d edge(s), %0s",
                      reset_count, lead_ps, held_edges - held_before,
                      flush_requests > requests_before ? "flush requested" : "no flush requested");
-            if (flush_requests == requests_before && unflushed_reset == 0)
-                unflushed_reset = reset_count;
+            if (flush_requests == requests_before) begin
+                if (unflushed_reset == 0)
+                    unflushed_reset = reset_count;
+                fail("an rx reset requested no flush");
+            end
 
             wait_sent;
             place_packet(packet + 3'd1, 1'b0);
@@ -458,8 +461,8 @@ module dps_lane_reset_edge_tb;
     end
 
     initial begin : watchdog
-        #(50000.0);
-        $display("RESET EDGE FAIL time-out after 50 us");
+        #(20000.0);
+        $display("RESET EDGE FAIL time-out after 20 us");
         $stop(0);
     end
 
