@@ -161,15 +161,16 @@ lane (an estimate, because CI stops at placement), and top synthesis with
 | `make gray-report`, `make flat-timing`, `make flat-clocks`, `make slvt-share` | own checks on the sign-off runs' netlists and parasitics |
 | `make gray-doc RUN=...`, `make views-manifest RUN=...`, `make views-load` | doc/gray_buses.rst and views/MANIFEST.rst from a run, and each view loaded at SS and FF |
 | `make skew-short`, `make skew-long` | the skew bench, short and over 2,048 subframes |
+| `make reset-edge` | the lane's rx reset falling inside the setup window of an rx_clk edge (Icarus) |
 | `make *-bad` | each own check once on a bad input, which must fail |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-tests`, `make cases` | the reference model's tests; the workload case files |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout,
-Python 3 with pytest, and rumur for `make model`. Stages are redone only when
-the content of their inputs changes. Make build/ a link to a folder outside
-the repository before the first run.
+Python 3 with pytest, Icarus Verilog for `make reset-edge`, and rumur for
+`make model`. Stages are redone only when the content of their inputs changes.
+Make build/ a link to a folder outside the repository before the first run.
 
 Notes on the limits: the locked cell counts (42,000 for dps_lane, 20,000 for
 the top) are twice the specification's estimates of 21,000 and 10,000; the
