@@ -360,6 +360,7 @@ integer frame_tag [0:MAX_FRAMES-1];
 integer frame_subs [0:MAX_FRAMES-1];
 integer frame_fate [0:MAX_FRAMES-1];
 integer frame_gap [0:MAX_FRAMES-1];
+integer frame_extra [0:MAX_FRAMES-1];   // packets sent past the last subframe
 reg [31:0] word_mem [0:MAX_FRAMES*MAX_SUBS*PIXELS-1];
 reg fill_mask [0:SLOTS-1];
 reg fill_optional [0:SLOTS-1];   // either outcome meets the specification
@@ -409,6 +410,7 @@ task plan_clear;
     end
     for (i = 0; i < MAX_FRAMES; i = i + 1) begin
       frame_gap[i] = 0;
+      frame_extra[i] = 0;
       frame_tag[i] = 0;
       frame_subs[i] = 1;
       frame_fate[i] = FATE_NONE;
@@ -428,6 +430,21 @@ task plan_frame;
     frame_subs[plan_frames] = subframes;
     frame_fate[plan_frames] = fate;
     plan_frames = plan_frames + 1;
+  end
+endtask
+
+// The sensor sends packets of the next subframe with the old tag, as it does
+// when SUBFRAMES is lowered while it runs. None of them may be counted.
+task plan_extra;
+  input integer frame, packets;
+  integer lane_number, pixel;
+  begin
+    if (frame_subs[frame] >= MAX_SUBS || packets > 8)
+      fail("extra packets outside the plan");
+    frame_extra[frame] = packets;
+    for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
+      for (pixel = 0; pixel < 32 * packets; pixel = pixel + 1)
+        word_mem[word_index(frame, frame_subs[frame], lane_number, pixel)] = $urandom;
   end
 endtask
 
@@ -654,6 +671,12 @@ initial begin : stream_builder
               fail("packet variant longer than its slot");
             emit_idle(lane_number, 34 + packet_gap - used + position_gap[position_index(frame, subframe, packet)]);
           end
+        end
+      for (packet = 0; packet < frame_extra[frame]; packet = packet + 1)
+        for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1) begin
+          packet_entry[slot_index(frame, frame_subs[frame], packet, lane_number)] = tx_len[lane_number];
+          emit_packet(lane_number, frame, frame_subs[frame], packet, PACKET_UNMARKED, used);
+          emit_idle(lane_number, packet_gap);
         end
       for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
         emit_idle(lane_number, frame_gap[frame]);
@@ -1704,7 +1727,7 @@ endtask
 
 // RUN: PACKET ERRORS
 task run_errors;
-  integer f, n;
+  integer f, n, pulses;
   begin
     plan_clear;
     lanes_nominal;
@@ -1732,6 +1755,9 @@ task run_errors;
     set_mode(1, 1, 6, 2, PACKET_SWAP_FIRST);
     set_mode(1, 1, 7, 2, PACKET_SWAP_SECOND);
     frame_gap[1] = 40;
+    // A whole subframe past frame 0 and one packet past frame 1
+    plan_extra(0, 8);
+    plan_extra(1, 1);
     build_streams;
     // Stray data words and an EOP between packets of lane 0 are ignored
     stream[0 * STREAM_DEPTH + packet_entry[slot_index(0, 0, 5, 0)] - 3] = {1'b0, 32'h1234_5678};
@@ -1746,6 +1772,13 @@ task run_errors;
     check_counter(ADDR_FILL_PACKETS, 7, 7);
     check_irq(4'b0011, 4'b1111);
     ahb_write(ADDR_IRQ_STATUS, 32'h3);
+
+    // The packet past frame 1 is behind frame 2's first position
+    wait_until(slot_time(1, 2, 0, 0, 0));
+    pulses = sync_pulses;
+    wait_until(slot_time(2, 0, 0, 0, 0));
+    if (sync_pulses != pulses)
+      fail("frame_sync pulsed for a packet past the frame end");
     wait_frames;
     // Packets discarded for being behind are not counted
     check_counter(ADDR_CRC_ERRORS, expected_crc_errors, expected_crc_errors);
