@@ -29,6 +29,7 @@ localparam FATE_FULL   = 0;   // every result, in order
 localparam FATE_PREFIX = 1;   // a reset may cut the results short
 localparam FATE_DROP   = 2;   // results must be cut short by backpressure
 localparam FATE_NONE   = 3;   // no results
+localparam FATE_EITHER = 4;   // every result or none
 
 localparam STALL_NONE      = 0;
 localparam STALL_BLOCK     = 1;
@@ -883,6 +884,7 @@ reg previous_last = 1'b0;
 reg check_case = 1'b0;
 reg [63:0] case_expected [0:3*PIXELS-1];
 integer lows_in_frame [0:MAX_FRAMES-1];
+real first_result_time [0:MAX_FRAMES-1];
 
 function integer next_expected;
   input integer frame;
@@ -902,19 +904,25 @@ task take_beat;
       fail("tdata bits 63:53 not zero");
     if (m_axis_tuser) begin
       if (mon_in_frame) begin
-        if (frame_fate[mon_frame] == FATE_FULL) begin
+        if (frame_fate[mon_frame] == FATE_FULL || frame_fate[mon_frame] == FATE_EITHER) begin
           $display("frame %0d ended after %0d results", mon_frame, mon_beat);
           fail("frame results cut short");
         end
         mon_frame = next_expected(mon_frame + 1);
       end
-      while (mon_frame < plan_frames && frame_fate[mon_frame] != FATE_FULL &&
-             m_axis_tdata[52:49] != frame_tag[mon_frame][3:0])
+      while (mon_frame < plan_frames && (frame_fate[mon_frame] == FATE_NONE || (frame_fate[mon_frame] != FATE_FULL &&
+             m_axis_tdata[52:49] != frame_tag[mon_frame][3:0])))
         mon_frame = next_expected(mon_frame + 1);
       if (mon_frame >= plan_frames) begin
         $display("unexpected frame with tag %0d", m_axis_tdata[52:49]);
         fail("more frames than planned");
       end
+      if (m_axis_tdata[52:49] != frame_tag[mon_frame][3:0]) begin
+        $display("frame with tag %0d where frame %0d (tag %0d) is due", m_axis_tdata[52:49], mon_frame,
+                 frame_tag[mon_frame]);
+        fail("result frame of another tag");
+      end
+      first_result_time[mon_frame] = $realtime;
       compute_expected(mon_frame);
       if (check_case) begin
         for (raster = 0; raster < PIXELS; raster = raster + 1)
@@ -1569,6 +1577,26 @@ task wait_frames;
   end
 endtask
 
+// The first result of a frame whose packets all came after the enable, or
+// after the configuration reload, follows its last word within the limit
+task check_latency;
+  input integer frame, limit_cycles;
+  integer n;
+  real last_word, cycles;
+  begin
+    last_word = 0.0;
+    for (n = 0; n < 8; n = n + 1)
+      if (slot_time(frame, frame_subs[frame] - 1, 7, n, 33) > last_word)
+        last_word = slot_time(frame, frame_subs[frame] - 1, 7, n, 33);
+    if (first_result_time[frame] < 0.0)
+      fail("no result time recorded");
+    cycles = (first_result_time[frame] - last_word) / core_period;
+    $display("frame %0d: first result %0.0f core cycles after its last word", frame, cycles);
+    if (cycles > limit_cycles)
+      fail("first result late after the last word");
+  end
+endtask
+
 task check_clean_counters;
   begin
     check_counter(ADDR_CRC_ERRORS, 0, 0);
@@ -2154,31 +2182,72 @@ task run_resets;
 endtask
 
 // RUN: GAP TIMEOUT AND RESYNCHRONIZATION
+// The sensor runs before CTRL.enable is set inside frame 3. Frames 0 to 2
+// must leave nothing behind, and frame 3 may be solved or skipped.
 task run_gap_abort;
-  integer f;
+  integer f, n, pk;
+  reg [31:0] fills;
   begin
     plan_clear;
     lanes_nominal;
+    for (f = 0; f < 3; f = f + 1)
+      plan_frame(f, 1, FATE_NONE);
+    plan_frame(3, 1, FATE_EITHER);
     plan_frame(4, 1, FATE_FULL);
     plan_frame(5, 1, FATE_NONE);
     plan_frame(11, 1, FATE_FULL);
     plan_frame(12, 1, FATE_FULL);
-    for (f = 0; f < 4; f = f + 1)
+    for (f = 0; f < 8; f = f + 1)
       words_random(f);
-    position_gap[position_index(1, 0, 3)] = 260;
+    for (pk = 0; pk < 8; pk = pk + 1)
+      for (n = 0; n < 8; n = n + 1)
+        mark_optional(3, 0, pk, n);
+    position_gap[position_index(5, 0, 3)] = 260;
     build_streams;
     bench_table(0);
-    reset_all;
-    configure(0, 8, 4'b1000);
+
+    // Power-up order of the integration notes
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = 8'h00;
+    clocks_ready = 1'b1;
+    #(100.0 * core_period);
+    @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+    release_core_reset;
+    monitor_on = 1'b1;
+    for (n = 0; n < 8; n = n + 1) begin
+      wait_rx_edge(n);
+      #(2.0);
+      rx_rst_n[n] = 1'b1;
+    end
+    wait_core_ready;
+    write_table(0, 8);
+    ahb_write(ADDR_SUBFRAMES, 32'h0);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h8);
     start_lanes(100.0);
-    wait_until(slot_time(2, 0, 0, 0, 0));
+
+    // Enable 10 words into frame 3
+    wait_until(slot_time(2, 0, 6, 0, 0));
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+    check_counter(ADDR_FRAME_COUNT, 0, 0);
+    wait_until(slot_time(3, 0, 0, 0, 10));
+    ahb_write(ADDR_CTRL, 32'h1);
+
+    // Frame 3 may show zero fills, frame 4 none
+    wait_until(slot_time(4, 0, 0, 0, 20));
+    wait_hclk(80);
+    ahb_read(ADDR_FILL_PACKETS, fills);
+    wait_until(slot_time(6, 0, 0, 0, 0));
     check_irq(4'b1000, 4'b1000);
     check_counter(ADDR_ABORTED_FRAMES, 1, 1);
     wait_frames;
+    check_latency(4, 600);
     check_counter(ADDR_ABORTED_FRAMES, 1, 1);
-    check_counter(ADDR_FILL_PACKETS, 0, 0);
+    check_counter(ADDR_FILL_PACKETS, fills[15:0], fills[15:0]);
     check_counter(ADDR_OVERFLOWS, 0, 0);
-    check_counter(ADDR_FRAME_COUNT, 3, 3);
+    check_counter(ADDR_FRAME_COUNT, 3, 4);
   end
 endtask
 
@@ -2352,8 +2421,10 @@ initial begin : main
     model_table[n] = 256'd0;
     coef_source[n] = 256'd0;
   end
-  for (n = 0; n < MAX_FRAMES; n = n + 1)
+  for (n = 0; n < MAX_FRAMES; n = n + 1) begin
     lows_in_frame[n] = 0;
+    first_result_time[n] = -1.0;
+  end
   for (n = 0; n < 2 * MAX_FRAMES; n = n + 1)
     stall_elapsed[n] = -1;
 
