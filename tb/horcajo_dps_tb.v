@@ -71,6 +71,7 @@ reg clocks_ready = 1'b0;
 reg common_clock = 1'b0;   // every clock is a copy of scan_clk
 reg test_mode = 1'b0;
 reg monitor_on = 1'b0;
+reg hclk_run = 1'b1;
 
 // DUT PORTS
 reg core_clk;
@@ -196,11 +197,14 @@ initial begin
   end
 end
 
+// A stopped hclk parks low and restarts half a period after hclk_run rises
 initial begin
   hclk = 1'b0;
   wait (clocks_ready);
   #(0.7);
   while (!common_clock) begin
+    if (!hclk_run && !hclk)
+      wait (hclk_run);
     #(hclk_period / 2.0);
     hclk = ~hclk;
   end
@@ -2077,7 +2081,7 @@ endtask
 
 // RUN: EACH RESET ALONE IN TRAFFIC
 task run_resets;
-  integer f, n;
+  integer f, n, pk;
   begin
     plan_clear;
     lanes_nominal;
@@ -2085,6 +2089,15 @@ task run_resets;
       plan_frame(3 + f, 1, f == 3 ? FATE_NONE : FATE_FULL);
       words_random(f);
     end
+    plan_frame(8, 1, FATE_EITHER);
+    plan_frame(9, 1, FATE_FULL);
+    words_random(5);
+    words_random(6);
+    // Frame 4's results and their counter reads end in this gap, before hclk stops
+    frame_gap[4] = 420;
+    for (pk = 0; pk < 8; pk = pk + 1)
+      for (n = 0; n < 8; n = n + 1)
+        mark_optional(5, 0, pk, n);
     // Frame 0 loses two packets of each lane to a late reset release
     for (n = 0; n < 8; n = n + 1) begin
       mark_fill(0, 0, 1 + n % 6, n);
@@ -2173,11 +2186,25 @@ task run_resets;
       fail("ID read after core reset");
     wait_core_ready;
     ahb_check(ADDR_SUBFRAMES, 32'h7FF, 32'h0);
-    wait_frames;
+    wait (mon_frame >= 5);
     $display("%0d results show the optional zero fill", optional_taken);
     check_counter(ADDR_FRAME_COUNT, 1, 1);
     check_counter(ADDR_FILL_PACKETS, 0, 0);
     check_counter(ADDR_ABORTED_FRAMES, 0, 0);
+
+    // Core reset while hclk is stopped, so the configuration reload waits for
+    // hclk. Frame 5 arrives before the reload and may be solved or skipped.
+    hclk_run = 1'b0;
+    wait_until(slot_time(5, 0, 0, 0, 0) - 200.0);
+    pulse_core_reset(40);
+    wait_until(slot_time(5, 0, 4, 0, 0));
+    hclk_run = 1'b1;
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+    wait_frames;
+    check_latency(6, 600);
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+    check_counter(ADDR_ABORTED_FRAMES, 0, 0);
+    check_counter(ADDR_FRAME_COUNT, 1, 2);
   end
 endtask
 
