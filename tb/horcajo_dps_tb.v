@@ -29,6 +29,7 @@ localparam FATE_FULL   = 0;   // every result, in order
 localparam FATE_PREFIX = 1;   // a reset may cut the results short
 localparam FATE_DROP   = 2;   // results must be cut short by backpressure
 localparam FATE_NONE   = 3;   // no results
+localparam FATE_EITHER = 4;   // every result or none
 
 localparam STALL_NONE      = 0;
 localparam STALL_BLOCK     = 1;
@@ -70,6 +71,7 @@ reg clocks_ready = 1'b0;
 reg common_clock = 1'b0;   // every clock is a copy of scan_clk
 reg test_mode = 1'b0;
 reg monitor_on = 1'b0;
+reg hclk_run = 1'b1;
 
 // DUT PORTS
 reg core_clk;
@@ -195,11 +197,14 @@ initial begin
   end
 end
 
+// A stopped hclk parks low and restarts half a period after hclk_run rises
 initial begin
   hclk = 1'b0;
   wait (clocks_ready);
   #(0.7);
   while (!common_clock) begin
+    if (!hclk_run && !hclk)
+      wait (hclk_run);
     #(hclk_period / 2.0);
     hclk = ~hclk;
   end
@@ -360,6 +365,7 @@ integer frame_tag [0:MAX_FRAMES-1];
 integer frame_subs [0:MAX_FRAMES-1];
 integer frame_fate [0:MAX_FRAMES-1];
 integer frame_gap [0:MAX_FRAMES-1];
+integer frame_extra [0:MAX_FRAMES-1];   // packets sent past the last subframe
 reg [31:0] word_mem [0:MAX_FRAMES*MAX_SUBS*PIXELS-1];
 reg fill_mask [0:SLOTS-1];
 reg fill_optional [0:SLOTS-1];   // either outcome meets the specification
@@ -409,6 +415,7 @@ task plan_clear;
     end
     for (i = 0; i < MAX_FRAMES; i = i + 1) begin
       frame_gap[i] = 0;
+      frame_extra[i] = 0;
       frame_tag[i] = 0;
       frame_subs[i] = 1;
       frame_fate[i] = FATE_NONE;
@@ -428,6 +435,21 @@ task plan_frame;
     frame_subs[plan_frames] = subframes;
     frame_fate[plan_frames] = fate;
     plan_frames = plan_frames + 1;
+  end
+endtask
+
+// The sensor sends packets of the next subframe with the old tag, as it does
+// when SUBFRAMES is lowered while it runs. None of them may be counted.
+task plan_extra;
+  input integer frame, packets;
+  integer lane_number, pixel;
+  begin
+    if (frame_subs[frame] >= MAX_SUBS || packets > 8)
+      fail("extra packets outside the plan");
+    frame_extra[frame] = packets;
+    for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
+      for (pixel = 0; pixel < 32 * packets; pixel = pixel + 1)
+        word_mem[word_index(frame, frame_subs[frame], lane_number, pixel)] = $urandom;
   end
 endtask
 
@@ -655,6 +677,12 @@ initial begin : stream_builder
             emit_idle(lane_number, 34 + packet_gap - used + position_gap[position_index(frame, subframe, packet)]);
           end
         end
+      for (packet = 0; packet < frame_extra[frame]; packet = packet + 1)
+        for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1) begin
+          packet_entry[slot_index(frame, frame_subs[frame], packet, lane_number)] = tx_len[lane_number];
+          emit_packet(lane_number, frame, frame_subs[frame], packet, PACKET_UNMARKED, used);
+          emit_idle(lane_number, packet_gap);
+        end
       for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
         emit_idle(lane_number, frame_gap[frame]);
     end
@@ -860,6 +888,7 @@ reg previous_last = 1'b0;
 reg check_case = 1'b0;
 reg [63:0] case_expected [0:3*PIXELS-1];
 integer lows_in_frame [0:MAX_FRAMES-1];
+real first_result_time [0:MAX_FRAMES-1];
 
 function integer next_expected;
   input integer frame;
@@ -879,19 +908,25 @@ task take_beat;
       fail("tdata bits 63:53 not zero");
     if (m_axis_tuser) begin
       if (mon_in_frame) begin
-        if (frame_fate[mon_frame] == FATE_FULL) begin
+        if (frame_fate[mon_frame] == FATE_FULL || frame_fate[mon_frame] == FATE_EITHER) begin
           $display("frame %0d ended after %0d results", mon_frame, mon_beat);
           fail("frame results cut short");
         end
         mon_frame = next_expected(mon_frame + 1);
       end
-      while (mon_frame < plan_frames && frame_fate[mon_frame] != FATE_FULL &&
-             m_axis_tdata[52:49] != frame_tag[mon_frame][3:0])
+      while (mon_frame < plan_frames && (frame_fate[mon_frame] == FATE_NONE || (frame_fate[mon_frame] != FATE_FULL &&
+             m_axis_tdata[52:49] != frame_tag[mon_frame][3:0])))
         mon_frame = next_expected(mon_frame + 1);
       if (mon_frame >= plan_frames) begin
         $display("unexpected frame with tag %0d", m_axis_tdata[52:49]);
         fail("more frames than planned");
       end
+      if (m_axis_tdata[52:49] != frame_tag[mon_frame][3:0]) begin
+        $display("frame with tag %0d where frame %0d (tag %0d) is due", m_axis_tdata[52:49], mon_frame,
+                 frame_tag[mon_frame]);
+        fail("result frame of another tag");
+      end
+      first_result_time[mon_frame] = $realtime;
       compute_expected(mon_frame);
       if (check_case) begin
         for (raster = 0; raster < PIXELS; raster = raster + 1)
@@ -1546,6 +1581,26 @@ task wait_frames;
   end
 endtask
 
+// The first result of a frame whose packets all came after the enable, or
+// after the configuration reload, follows its last word within the limit
+task check_latency;
+  input integer frame, limit_cycles;
+  integer n;
+  real last_word, cycles;
+  begin
+    last_word = 0.0;
+    for (n = 0; n < 8; n = n + 1)
+      if (slot_time(frame, frame_subs[frame] - 1, 7, n, 33) > last_word)
+        last_word = slot_time(frame, frame_subs[frame] - 1, 7, n, 33);
+    if (first_result_time[frame] < 0.0)
+      fail("no result time recorded");
+    cycles = (first_result_time[frame] - last_word) / core_period;
+    $display("frame %0d: first result %0.0f core cycles after its last word", frame, cycles);
+    if (cycles > limit_cycles)
+      fail("first result late after the last word");
+  end
+endtask
+
 task check_clean_counters;
   begin
     check_counter(ADDR_CRC_ERRORS, 0, 0);
@@ -1704,7 +1759,7 @@ endtask
 
 // RUN: PACKET ERRORS
 task run_errors;
-  integer f, n;
+  integer f, n, pulses;
   begin
     plan_clear;
     lanes_nominal;
@@ -1732,6 +1787,9 @@ task run_errors;
     set_mode(1, 1, 6, 2, PACKET_SWAP_FIRST);
     set_mode(1, 1, 7, 2, PACKET_SWAP_SECOND);
     frame_gap[1] = 40;
+    // A whole subframe past frame 0 and one packet past frame 1
+    plan_extra(0, 8);
+    plan_extra(1, 1);
     build_streams;
     // Stray data words and an EOP between packets of lane 0 are ignored
     stream[0 * STREAM_DEPTH + packet_entry[slot_index(0, 0, 5, 0)] - 3] = {1'b0, 32'h1234_5678};
@@ -1746,6 +1804,13 @@ task run_errors;
     check_counter(ADDR_FILL_PACKETS, 7, 7);
     check_irq(4'b0011, 4'b1111);
     ahb_write(ADDR_IRQ_STATUS, 32'h3);
+
+    // The packet past frame 1 is behind frame 2's first position
+    wait_until(slot_time(1, 2, 0, 0, 0));
+    pulses = sync_pulses;
+    wait_until(slot_time(2, 0, 0, 0, 0));
+    if (sync_pulses != pulses)
+      fail("frame_sync pulsed for a packet past the frame end");
     wait_frames;
     // Packets discarded for being behind are not counted
     check_counter(ADDR_CRC_ERRORS, expected_crc_errors, expected_crc_errors);
@@ -2016,7 +2081,7 @@ endtask
 
 // RUN: EACH RESET ALONE IN TRAFFIC
 task run_resets;
-  integer f, n;
+  integer f, n, pk;
   begin
     plan_clear;
     lanes_nominal;
@@ -2024,6 +2089,15 @@ task run_resets;
       plan_frame(3 + f, 1, f == 3 ? FATE_NONE : FATE_FULL);
       words_random(f);
     end
+    plan_frame(8, 1, FATE_EITHER);
+    plan_frame(9, 1, FATE_FULL);
+    words_random(5);
+    words_random(6);
+    // Frame 4's results and their counter reads end in this gap, before hclk stops
+    frame_gap[4] = 420;
+    for (pk = 0; pk < 8; pk = pk + 1)
+      for (n = 0; n < 8; n = n + 1)
+        mark_optional(5, 0, pk, n);
     // Frame 0 loses two packets of each lane to a late reset release
     for (n = 0; n < 8; n = n + 1) begin
       mark_fill(0, 0, 1 + n % 6, n);
@@ -2112,40 +2186,95 @@ task run_resets;
       fail("ID read after core reset");
     wait_core_ready;
     ahb_check(ADDR_SUBFRAMES, 32'h7FF, 32'h0);
-    wait_frames;
+    wait (mon_frame >= 5);
     $display("%0d results show the optional zero fill", optional_taken);
     check_counter(ADDR_FRAME_COUNT, 1, 1);
     check_counter(ADDR_FILL_PACKETS, 0, 0);
     check_counter(ADDR_ABORTED_FRAMES, 0, 0);
+
+    // Core reset while hclk is stopped, so the configuration reload waits for
+    // hclk. Frame 5 arrives before the reload and may be solved or skipped.
+    hclk_run = 1'b0;
+    wait_until(slot_time(5, 0, 0, 0, 0) - 200.0);
+    pulse_core_reset(40);
+    wait_until(slot_time(5, 0, 4, 0, 0));
+    hclk_run = 1'b1;
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+    wait_frames;
+    check_latency(6, 600);
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+    check_counter(ADDR_ABORTED_FRAMES, 0, 0);
+    check_counter(ADDR_FRAME_COUNT, 1, 2);
   end
 endtask
 
 // RUN: GAP TIMEOUT AND RESYNCHRONIZATION
+// The sensor runs before CTRL.enable is set inside frame 3. Frames 0 to 2
+// must leave nothing behind, and frame 3 may be solved or skipped.
 task run_gap_abort;
-  integer f;
+  integer f, n, pk;
+  reg [31:0] fills;
   begin
     plan_clear;
     lanes_nominal;
+    for (f = 0; f < 3; f = f + 1)
+      plan_frame(f, 1, FATE_NONE);
+    plan_frame(3, 1, FATE_EITHER);
     plan_frame(4, 1, FATE_FULL);
     plan_frame(5, 1, FATE_NONE);
     plan_frame(11, 1, FATE_FULL);
     plan_frame(12, 1, FATE_FULL);
-    for (f = 0; f < 4; f = f + 1)
+    for (f = 0; f < 8; f = f + 1)
       words_random(f);
-    position_gap[position_index(1, 0, 3)] = 260;
+    for (pk = 0; pk < 8; pk = pk + 1)
+      for (n = 0; n < 8; n = n + 1)
+        mark_optional(3, 0, pk, n);
+    position_gap[position_index(5, 0, 3)] = 260;
     build_streams;
     bench_table(0);
-    reset_all;
-    configure(0, 8, 4'b1000);
+
+    // Power-up order of the integration notes
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = 8'h00;
+    clocks_ready = 1'b1;
+    #(100.0 * core_period);
+    @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+    release_core_reset;
+    monitor_on = 1'b1;
+    for (n = 0; n < 8; n = n + 1) begin
+      wait_rx_edge(n);
+      #(2.0);
+      rx_rst_n[n] = 1'b1;
+    end
+    wait_core_ready;
+    write_table(0, 8);
+    ahb_write(ADDR_SUBFRAMES, 32'h0);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h8);
     start_lanes(100.0);
-    wait_until(slot_time(2, 0, 0, 0, 0));
+
+    // Enable 10 words into frame 3
+    wait_until(slot_time(2, 0, 6, 0, 0));
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+    check_counter(ADDR_FRAME_COUNT, 0, 0);
+    wait_until(slot_time(3, 0, 0, 0, 10));
+    ahb_write(ADDR_CTRL, 32'h1);
+
+    // Frame 3 may show zero fills, frame 4 none
+    wait_until(slot_time(4, 0, 0, 0, 20));
+    wait_hclk(80);
+    ahb_read(ADDR_FILL_PACKETS, fills);
+    wait_until(slot_time(6, 0, 0, 0, 0));
     check_irq(4'b1000, 4'b1000);
     check_counter(ADDR_ABORTED_FRAMES, 1, 1);
     wait_frames;
+    check_latency(4, 600);
     check_counter(ADDR_ABORTED_FRAMES, 1, 1);
-    check_counter(ADDR_FILL_PACKETS, 0, 0);
+    check_counter(ADDR_FILL_PACKETS, fills[15:0], fills[15:0]);
     check_counter(ADDR_OVERFLOWS, 0, 0);
-    check_counter(ADDR_FRAME_COUNT, 3, 3);
+    check_counter(ADDR_FRAME_COUNT, 3, 4);
   end
 endtask
 
@@ -2319,8 +2448,10 @@ initial begin : main
     model_table[n] = 256'd0;
     coef_source[n] = 256'd0;
   end
-  for (n = 0; n < MAX_FRAMES; n = n + 1)
+  for (n = 0; n < MAX_FRAMES; n = n + 1) begin
     lows_in_frame[n] = 0;
+    first_result_time[n] = -1.0;
+  end
   for (n = 0; n < 2 * MAX_FRAMES; n = n + 1)
     stall_elapsed[n] = -1;
 
