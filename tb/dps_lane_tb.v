@@ -82,12 +82,24 @@ dps_lane dut (
 );
 
 // FAILURE AND PASS
+// fail stops the run. A check after which the run can still go on uses
+// report_failure instead, so that each case of the run shows its own result.
+reg stopping = 1'b0;
+
+task report_failure;
+  input [8*64-1:0] reason;
+  begin
+    $display("BENCH FAIL %0s (test %0s, %0t ps)", reason, test_name, $time);
+    failed = 1'b1;
+  end
+endtask
+
 task fail;
   input [8*64-1:0] reason;
   begin
-    if (!failed)
-      $display("BENCH FAIL %0s (test %0s, %0t ps)", reason, test_name, $time);
-    failed = 1'b1;
+    if (!stopping)
+      report_failure(reason);
+    stopping = 1'b1;
     $finish;
   end
 endtask
@@ -575,20 +587,20 @@ endfunction
 reg [127:0] expected_bank [0:255];
 integer releases = 0;
 
-// One release and its 32 accumulates. With taken set the lane must use its
-// head (the words of packet id), otherwise it zero-fills.
-task push_release;
+// One release and its 32 accumulates, which show the next expected position
+// (after). With taken set the lane must use its head (the words of packet
+// id), otherwise it zero-fills.
+task push_release_to;
   input [17:0] position;
+  input [17:0] after;
   input taken;
   input integer id;
   input first;
   input sync;
   integer j;
   reg [7:0] addr;
-  reg [17:0] after;
   reg [127:0] counts;
   begin
-    after = {position[17:14], position[13:0] + 14'd1};
     push_slot(1'b1, position, 1'b0, first, 8'd0, sync);
     for (j = 0; j < 32; j = j + 1)
       push_slot(1'b0, after, 1'b1, first, 32 * position[2:0] + j, 1'b0);
@@ -603,6 +615,17 @@ task push_release;
   end
 endtask
 
+task push_release;
+  input [17:0] position;
+  input taken;
+  input integer id;
+  input first;
+  input sync;
+  begin
+    push_release_to(position, {position[17:14], position[13:0] + 14'd1}, taken, id, first, sync);
+  end
+endtask
+
 task release_position;
   input [17:0] position;
   input taken;
@@ -611,6 +634,19 @@ task release_position;
   input sync;
   begin
     push_release(position, taken, id, first, sync);
+    wait (cmd_next == cmd_count);
+    repeat (16) @(posedge core_clk);
+  end
+endtask
+
+// The last position of a frame, followed by subframe 0 of the next tag
+task release_frame_end;
+  input [17:0] position;
+  input taken;
+  input integer id;
+  input first;
+  begin
+    push_release_to(position, {position[17:14] + 4'd1, 14'd0}, taken, id, first, 1'b0);
     wait (cmd_next == cmd_count);
     repeat (16) @(posedge core_clk);
   end
@@ -648,7 +684,15 @@ endtask
 integer discard_events = 0;
 integer fill_events = 0;
 integer overflow_events = 0;
+integer expected_discards = 0;
+integer expected_fills = 0;
 reg forbid_have = 1'b0;
+
+// Level watches of the frame-end cases, reported once and without stopping
+reg watch_low = 1'b0;
+reg watch_high = 1'b0;
+reg [3:0] watch_tag = 4'd0;
+reg watch_reported = 1'b0;
 
 always @(negedge core_clk) begin : stream_monitor
   if (clocks_ready && core_rst_n && stream_mode) begin
@@ -660,6 +704,14 @@ always @(negedge core_clk) begin : stream_monitor
       overflow_events = overflow_events + 1;
     if (forbid_have && seq_have)
       fail("lane holds a packet that it must not have taken");
+    if (watch_low && seq_have && !watch_reported) begin
+      report_failure("lane holds a packet behind the next frame");
+      watch_reported = 1'b1;
+    end
+    if (watch_high && (!seq_have || seq_head_tag != watch_tag) && !watch_reported) begin
+      report_failure("lane let go of a head ahead of the next frame");
+      watch_reported = 1'b1;
+    end
   end
 end
 
@@ -672,6 +724,64 @@ task check_events;
       $display("events: %0d discarded, %0d zero-filled, %0d overflows; expected %0d, %0d, %0d",
                discard_events, fill_events, overflow_events, discards, fills, overflows);
       fail("seq_event counts differ");
+    end
+  end
+endtask
+
+// FRAME-END CHECKS
+// These report a difference and go on. The expected counts and bank words
+// then follow the lane, so that a later check reports only what is new.
+task compare_events;
+  input [8*64-1:0] reason;
+  begin
+    if (discard_events != expected_discards || fill_events != expected_fills) begin
+      $display("events: %0d discarded, %0d zero-filled; expected %0d, %0d", discard_events, fill_events,
+               expected_discards, expected_fills);
+      report_failure(reason);
+    end
+    expected_discards = discard_events;
+    expected_fills = fill_events;
+  end
+endtask
+
+task compare_words;
+  input [17:0] position;
+  input [8*64-1:0] reason;
+  integer j;
+  reg [7:0] addr;
+  reg differs;
+  begin
+    differs = 1'b0;
+    for (j = 0; j < 32; j = j + 1) begin
+      addr = 32 * position[2:0] + j;
+      if (bank[addr] !== expected_bank[addr]) begin
+        if (!differs)
+          $display("bank word %0d: %h, expected %h", addr, bank[addr], expected_bank[addr]);
+        differs = 1'b1;
+        expected_bank[addr] = bank[addr];
+      end
+    end
+    if (differs)
+      report_failure(reason);
+  end
+endtask
+
+// seq_have and seq_head_tag once the lane has taken the next slot's command:
+// pin register, phase 0, then 4 cycles
+task check_hold;
+  input [3:0] tag;
+  input [8*64-1:0] reason;
+  output held;
+  begin
+    @(posedge seq_slot);
+    repeat (6) @(posedge core_clk);
+    #(core_period * 0.5);
+    held = seq_have && seq_head_tag == tag;
+    if (!seq_have)
+      report_failure(reason);
+    else if (seq_head_tag != tag) begin
+      $display("seq_head_tag %0d, expected %0d", seq_head_tag, tag);
+      report_failure(reason);
     end
   end
 endtask
@@ -1004,8 +1114,6 @@ endtask
 // PACKETS BY POSITION
 // Position index = 8 x subframe + packet, so a frame's positions count up
 integer packet_id = 0;
-integer expected_discards = 0;
-integer expected_fills = 0;
 real first_word_time = 0.0;
 
 function [17:0] position_at;
@@ -1469,10 +1577,9 @@ initial begin : main
     if (solve_cycles_max != 8 * 255)
       fail("solve pass not at one result per slot");
   end
-  if (!failed) begin
+  if (!failed)
     $display("BENCH PASS");
-    $finish;
-  end
+  $finish;
 end
 
 initial begin : watchdog
