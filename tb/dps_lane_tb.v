@@ -1050,9 +1050,11 @@ endtask
 // DESKEW
 // Positions of tag 9 in order, packet ids naming the words
 task run_deskew;
-  integer id;
+  integer id, index;
+  reg [3:0] tag;
+  reg held;
   begin
-    for (id = 0; id < 9; id = id + 1)
+    for (id = 0; id < 13; id = id + 1)
       make_words(id);
     start_stream;
 
@@ -1107,6 +1109,70 @@ task run_deskew;
     release_position({4'd9, 11'd1, 3'd2}, 1'b1, 7, 1'b0, 1'b0);
     release_position({4'd9, 11'd1, 3'd3}, 1'b0, 0, 1'b0, 1'b0);
     check_events(1, 6, 1);
+    check_bank;
+
+    // FRAME END
+    // Frame 9 ends after subframe 1. The lane has only seq_pos to tell it that
+    // the next expected position is (10, 0, 0).
+    for (index = 4; index < 7; index = index + 1)
+      release_position({4'd9, 11'd1, index[2:0]}, 1'b0, 0, 1'b0, 1'b0);
+    queue_packet(9, {4'd9, 11'd1, 3'd7}, 1'b0);
+    wait_sent;
+    expect_have(4'd9);
+    release_frame_end({4'd9, 11'd1, 3'd7}, 1'b1, 9, 1'b0);
+    check_events(1, 9, 1);
+    expected_discards = 1;
+    expected_fills = 9;
+
+    // A sensor that still runs on the old SUBFRAMES sends subframe 2. The
+    // packet is 15 tags behind (10, 0, 0) and is dropped without a count.
+    watch_reported = 1'b0;
+    watch_low = 1'b1;
+    queue_packet(10, {4'd9, 11'd2, 3'd0}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    @(posedge seq_slot);
+    repeat (6) @(posedge core_clk);
+    watch_low = 1'b0;
+    compare_events("packet behind the next frame reported on seq_event");
+
+    queue_packet(11, {4'd10, 14'd0}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    check_hold(4'd10, "lane does not hold the next frame's first packet", held);
+    release_position({4'd10, 14'd0}, 1'b1, 11, 1'b1, 1'b0);
+    compare_words({4'd10, 14'd0}, "next frame's first packet not accumulated");
+    compare_events("next frame's first position zero-filled");
+
+    // Frame 10 has one subframe
+    for (index = 1; index < 7; index = index + 1)
+      release_position({4'd10, 11'd0, index[2:0]}, 1'b0, 0, 1'b1, 1'b0);
+    release_frame_end({4'd10, 11'd0, 3'd7}, 1'b0, 0, 1'b1);
+    expected_fills = expected_fills + 7;
+    check_events(expected_discards, expected_fills, 1);
+
+    // A head at (2, 0, 0) is 7 tags ahead of (11, 0, 0). It is held through
+    // seven frames of one subframe, all zero-filled, and taken at its own
+    // position.
+    queue_packet(12, {4'd2, 14'd0}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    check_hold(4'd2, "lane does not hold a head 7 tags ahead", held);
+    watch_reported = 1'b0;
+    watch_tag = 4'd2;
+    watch_high = held;
+    for (tag = 4'd11; tag != 4'd2; tag = tag + 4'd1) begin
+      for (index = 0; index < 7; index = index + 1)
+        release_position({tag, 11'd0, index[2:0]}, 1'b0, 0, 1'b1, 1'b0);
+      release_frame_end({tag, 11'd0, 3'd7}, 1'b0, 0, 1'b1);
+      expected_fills = expected_fills + 8;
+    end
+    watch_high = 1'b0;
+    compare_events("zero-filled positions before the held head");
+    release_position({4'd2, 14'd0}, 1'b1, 12, 1'b1, 1'b0);
+    compare_words({4'd2, 14'd0}, "held head not accumulated at its own position");
+    compare_events("held head zero-filled at its own position");
+    check_events(expected_discards, expected_fills, 1);
     check_bank;
   end
 endtask
