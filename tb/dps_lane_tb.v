@@ -688,11 +688,15 @@ integer expected_discards = 0;
 integer expected_fills = 0;
 reg forbid_have = 1'b0;
 
-// Level watches of the frame-end cases, reported once and without stopping
+// Level watches of the frame-end cases, reported once and without stopping.
+// seq_have may be low from a release until the lane has taken its next
+// slot, so the high watch skips that stretch and the 6 cycles (pin register,
+// phase 0, 4 cycles) after the next strobe.
 reg watch_low = 1'b0;
 reg watch_high = 1'b0;
 reg [3:0] watch_tag = 4'd0;
 reg watch_reported = 1'b0;
+integer release_settle = 0;
 
 always @(negedge core_clk) begin : stream_monitor
   if (clocks_ready && core_rst_n && stream_mode) begin
@@ -708,7 +712,13 @@ always @(negedge core_clk) begin : stream_monitor
       report_failure("lane holds a packet behind the next frame");
       watch_reported = 1'b1;
     end
-    if (watch_high && (!seq_have || seq_head_tag != watch_tag) && !watch_reported) begin
+    if (seq_slot && seq_rel)
+      release_settle = -1;
+    else if (seq_slot && release_settle < 0)
+      release_settle = 6;
+    else if (release_settle > 0)
+      release_settle = release_settle - 1;
+    if (watch_high && release_settle == 0 && (!seq_have || seq_head_tag != watch_tag) && !watch_reported) begin
       report_failure("lane let go of a head ahead of the next frame");
       watch_reported = 1'b1;
     end
