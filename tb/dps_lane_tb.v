@@ -1068,12 +1068,14 @@ task run_deskew;
       make_words(id);
     start_stream;
 
-    // Two packets held at once, released in turn
+    // The frame start is released while the next packet arrives. It must go
+    // before that packet completes, because in resync a lane keeps only its
+    // newest frame start.
     queue_packet(0, {4'd9, 11'd0, 3'd0}, 1'b0);
     queue_packet(1, {4'd9, 11'd0, 3'd1}, 1'b0);
-    wait_sent;
     expect_have(4'd9);
     release_position({4'd9, 11'd0, 3'd0}, 1'b1, 0, 1'b1, 1'b1);
+    wait_sent;
     expect_have(4'd9);
     release_position({4'd9, 11'd0, 3'd1}, 1'b1, 1, 1'b1, 1'b0);
     check_events(0, 0, 0);
@@ -1461,17 +1463,20 @@ task run_early;
   begin
     start_stream;
 
-    // Two heads held at once. The first is released in the first slot that
-    // sees seq_have, the second in the slot after the 32 accumulates.
+    // Two heads held at once after the frame start, which goes alone because
+    // in resync a lane keeps only its newest frame start. The first head is
+    // released in the first slot that sees seq_have, the second in the slot
+    // after the 32 accumulates.
+    take_packet(position_at(4'd5, 0), 1'b1);
     next_words;
     first_id = packet_id;
-    queue_packet(packet_id, position_at(4'd5, 0), 1'b0);
-    next_words;
     queue_packet(packet_id, position_at(4'd5, 1), 1'b0);
+    next_words;
+    queue_packet(packet_id, position_at(4'd5, 2), 1'b0);
     wait_sent;
     expect_have(4'd5);
-    push_release(position_at(4'd5, 0), 1'b1, first_id, 1'b1, 1'b1);
-    push_release(position_at(4'd5, 1), 1'b1, packet_id, 1'b1, 1'b0);
+    push_release(position_at(4'd5, 1), 1'b1, first_id, 1'b1, 1'b0);
+    push_release(position_at(4'd5, 2), 1'b1, packet_id, 1'b1, 1'b0);
     wait (cmd_next == cmd_count);
     repeat (16) @(posedge core_clk);
     check_events(0, 0, 0);
@@ -1479,7 +1484,7 @@ task run_early;
     // Resync starts while a head is held, and heads not at packet 0 of
     // subframe 0 are dropped without a count
     next_words;
-    queue_packet(packet_id, position_at(4'd5, 2), 1'b0);
+    queue_packet(packet_id, position_at(4'd5, 3), 1'b0);
     wait_sent;
     expect_have(4'd5);
     idle_sync = 1'b1;
@@ -1487,7 +1492,7 @@ task run_early;
     repeat (16) @(posedge core_clk);
     forbid_have = 1'b1;
     next_words;
-    queue_packet(packet_id, position_at(4'd5, 3), 1'b0);
+    queue_packet(packet_id, position_at(4'd5, 4), 1'b0);
     wait_sent;
     repeat (100) @(posedge core_clk);
     forbid_have = 1'b0;
