@@ -82,12 +82,24 @@ dps_lane dut (
 );
 
 // FAILURE AND PASS
+// fail stops the run. A check after which the run can still go on uses
+// report_failure instead, so that each case of the run shows its own result.
+reg stopping = 1'b0;
+
+task report_failure;
+  input [8*64-1:0] reason;
+  begin
+    $display("BENCH FAIL %0s (test %0s, %0t ps)", reason, test_name, $time);
+    failed = 1'b1;
+  end
+endtask
+
 task fail;
   input [8*64-1:0] reason;
   begin
-    if (!failed)
-      $display("BENCH FAIL %0s (test %0s, %0t ps)", reason, test_name, $time);
-    failed = 1'b1;
+    if (!stopping)
+      report_failure(reason);
+    stopping = 1'b1;
     $finish;
   end
 endtask
@@ -575,20 +587,20 @@ endfunction
 reg [127:0] expected_bank [0:255];
 integer releases = 0;
 
-// One release and its 32 accumulates. With taken set the lane must use its
-// head (the words of packet id), otherwise it zero-fills.
-task push_release;
+// One release and its 32 accumulates, which show the next expected position
+// (after). With taken set the lane must use its head (the words of packet
+// id), otherwise it zero-fills.
+task push_release_to;
   input [17:0] position;
+  input [17:0] after;
   input taken;
   input integer id;
   input first;
   input sync;
   integer j;
   reg [7:0] addr;
-  reg [17:0] after;
   reg [127:0] counts;
   begin
-    after = {position[17:14], position[13:0] + 14'd1};
     push_slot(1'b1, position, 1'b0, first, 8'd0, sync);
     for (j = 0; j < 32; j = j + 1)
       push_slot(1'b0, after, 1'b1, first, 32 * position[2:0] + j, 1'b0);
@@ -603,6 +615,17 @@ task push_release;
   end
 endtask
 
+task push_release;
+  input [17:0] position;
+  input taken;
+  input integer id;
+  input first;
+  input sync;
+  begin
+    push_release_to(position, {position[17:14], position[13:0] + 14'd1}, taken, id, first, sync);
+  end
+endtask
+
 task release_position;
   input [17:0] position;
   input taken;
@@ -611,6 +634,19 @@ task release_position;
   input sync;
   begin
     push_release(position, taken, id, first, sync);
+    wait (cmd_next == cmd_count);
+    repeat (16) @(posedge core_clk);
+  end
+endtask
+
+// The last position of a frame, followed by subframe 0 of the next tag
+task release_frame_end;
+  input [17:0] position;
+  input taken;
+  input integer id;
+  input first;
+  begin
+    push_release_to(position, {position[17:14] + 4'd1, 14'd0}, taken, id, first, 1'b0);
     wait (cmd_next == cmd_count);
     repeat (16) @(posedge core_clk);
   end
@@ -648,7 +684,19 @@ endtask
 integer discard_events = 0;
 integer fill_events = 0;
 integer overflow_events = 0;
+integer expected_discards = 0;
+integer expected_fills = 0;
 reg forbid_have = 1'b0;
+
+// Level watches of the frame-end cases, reported once and without stopping.
+// seq_have may be low from a release until the lane has taken its next
+// slot, so the high watch skips that stretch and the 6 cycles (pin register,
+// phase 0, 4 cycles) after the next strobe.
+reg watch_low = 1'b0;
+reg watch_high = 1'b0;
+reg [3:0] watch_tag = 4'd0;
+reg watch_reported = 1'b0;
+integer release_settle = 0;
 
 always @(negedge core_clk) begin : stream_monitor
   if (clocks_ready && core_rst_n && stream_mode) begin
@@ -660,6 +708,20 @@ always @(negedge core_clk) begin : stream_monitor
       overflow_events = overflow_events + 1;
     if (forbid_have && seq_have)
       fail("lane holds a packet that it must not have taken");
+    if (watch_low && seq_have && !watch_reported) begin
+      report_failure("lane holds a packet behind the next frame");
+      watch_reported = 1'b1;
+    end
+    if (seq_slot && seq_rel)
+      release_settle = -1;
+    else if (seq_slot && release_settle < 0)
+      release_settle = 6;
+    else if (release_settle > 0)
+      release_settle = release_settle - 1;
+    if (watch_high && release_settle == 0 && (!seq_have || seq_head_tag != watch_tag) && !watch_reported) begin
+      report_failure("lane let go of a head ahead of the next frame");
+      watch_reported = 1'b1;
+    end
   end
 end
 
@@ -672,6 +734,64 @@ task check_events;
       $display("events: %0d discarded, %0d zero-filled, %0d overflows; expected %0d, %0d, %0d",
                discard_events, fill_events, overflow_events, discards, fills, overflows);
       fail("seq_event counts differ");
+    end
+  end
+endtask
+
+// FRAME-END CHECKS
+// These report a difference and go on. The expected counts and bank words
+// then follow the lane, so that a later check reports only what is new.
+task compare_events;
+  input [8*64-1:0] reason;
+  begin
+    if (discard_events != expected_discards || fill_events != expected_fills) begin
+      $display("events: %0d discarded, %0d zero-filled; expected %0d, %0d", discard_events, fill_events,
+               expected_discards, expected_fills);
+      report_failure(reason);
+    end
+    expected_discards = discard_events;
+    expected_fills = fill_events;
+  end
+endtask
+
+task compare_words;
+  input [17:0] position;
+  input [8*64-1:0] reason;
+  integer j;
+  reg [7:0] addr;
+  reg differs;
+  begin
+    differs = 1'b0;
+    for (j = 0; j < 32; j = j + 1) begin
+      addr = 32 * position[2:0] + j;
+      if (bank[addr] !== expected_bank[addr]) begin
+        if (!differs)
+          $display("bank word %0d: %h, expected %h", addr, bank[addr], expected_bank[addr]);
+        differs = 1'b1;
+        expected_bank[addr] = bank[addr];
+      end
+    end
+    if (differs)
+      report_failure(reason);
+  end
+endtask
+
+// seq_have and seq_head_tag once the lane has taken the next slot's command:
+// pin register, phase 0, then 4 cycles
+task check_hold;
+  input [3:0] tag;
+  input [8*64-1:0] reason;
+  output held;
+  begin
+    @(posedge seq_slot);
+    repeat (6) @(posedge core_clk);
+    #(core_period * 0.5);
+    held = seq_have && seq_head_tag == tag;
+    if (!seq_have)
+      report_failure(reason);
+    else if (seq_head_tag != tag) begin
+      $display("seq_head_tag %0d, expected %0d", seq_head_tag, tag);
+      report_failure(reason);
     end
   end
 endtask
@@ -940,18 +1060,22 @@ endtask
 // DESKEW
 // Positions of tag 9 in order, packet ids naming the words
 task run_deskew;
-  integer id;
+  integer id, index;
+  reg [3:0] tag;
+  reg held;
   begin
-    for (id = 0; id < 9; id = id + 1)
+    for (id = 0; id < 13; id = id + 1)
       make_words(id);
     start_stream;
 
-    // Two packets held at once, released in turn
+    // The frame start is released while the next packet arrives. It must go
+    // before that packet completes, because in resync a lane keeps only its
+    // newest frame start.
     queue_packet(0, {4'd9, 11'd0, 3'd0}, 1'b0);
     queue_packet(1, {4'd9, 11'd0, 3'd1}, 1'b0);
-    wait_sent;
     expect_have(4'd9);
     release_position({4'd9, 11'd0, 3'd0}, 1'b1, 0, 1'b1, 1'b1);
+    wait_sent;
     expect_have(4'd9);
     release_position({4'd9, 11'd0, 3'd1}, 1'b1, 1, 1'b1, 1'b0);
     check_events(0, 0, 0);
@@ -998,14 +1122,76 @@ task run_deskew;
     release_position({4'd9, 11'd1, 3'd3}, 1'b0, 0, 1'b0, 1'b0);
     check_events(1, 6, 1);
     check_bank;
+
+    // FRAME END
+    // Frame 9 ends after subframe 1. The lane has only seq_pos to tell it that
+    // the next expected position is (10, 0, 0).
+    for (index = 4; index < 7; index = index + 1)
+      release_position({4'd9, 11'd1, index[2:0]}, 1'b0, 0, 1'b0, 1'b0);
+    queue_packet(9, {4'd9, 11'd1, 3'd7}, 1'b0);
+    wait_sent;
+    expect_have(4'd9);
+    release_frame_end({4'd9, 11'd1, 3'd7}, 1'b1, 9, 1'b0);
+    check_events(1, 9, 1);
+    expected_discards = 1;
+    expected_fills = 9;
+
+    // A sensor that still runs on the old SUBFRAMES sends subframe 2. The
+    // packet is 15 tags behind (10, 0, 0) and is dropped without a count.
+    watch_reported = 1'b0;
+    watch_low = 1'b1;
+    queue_packet(10, {4'd9, 11'd2, 3'd0}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    @(posedge seq_slot);
+    repeat (6) @(posedge core_clk);
+    watch_low = 1'b0;
+    compare_events("packet behind the next frame reported on seq_event");
+
+    queue_packet(11, {4'd10, 14'd0}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    check_hold(4'd10, "lane does not hold the next frame's first packet", held);
+    release_position({4'd10, 14'd0}, 1'b1, 11, 1'b1, 1'b0);
+    compare_words({4'd10, 14'd0}, "next frame's first packet not accumulated");
+    compare_events("next frame's first position zero-filled");
+
+    // Frame 10 has one subframe
+    for (index = 1; index < 7; index = index + 1)
+      release_position({4'd10, 11'd0, index[2:0]}, 1'b0, 0, 1'b1, 1'b0);
+    release_frame_end({4'd10, 11'd0, 3'd7}, 1'b0, 0, 1'b1);
+    expected_fills = expected_fills + 7;
+    check_events(expected_discards, expected_fills, 1);
+
+    // A head at (2, 0, 0) is 7 tags ahead of (11, 0, 0). It is held through
+    // seven frames of one subframe, all zero-filled, and taken at its own
+    // position.
+    queue_packet(12, {4'd2, 14'd0}, 1'b0);
+    wait_sent;
+    repeat (40) @(posedge core_clk);
+    check_hold(4'd2, "lane does not hold a head 7 tags ahead", held);
+    watch_reported = 1'b0;
+    watch_tag = 4'd2;
+    watch_high = held;
+    for (tag = 4'd11; tag != 4'd2; tag = tag + 4'd1) begin
+      for (index = 0; index < 7; index = index + 1)
+        release_position({tag, 11'd0, index[2:0]}, 1'b0, 0, 1'b1, 1'b0);
+      release_frame_end({tag, 11'd0, 3'd7}, 1'b0, 0, 1'b1);
+      expected_fills = expected_fills + 8;
+    end
+    watch_high = 1'b0;
+    compare_events("zero-filled positions before the held head");
+    release_position({4'd2, 14'd0}, 1'b1, 12, 1'b1, 1'b0);
+    compare_words({4'd2, 14'd0}, "held head not accumulated at its own position");
+    compare_events("held head zero-filled at its own position");
+    check_events(expected_discards, expected_fills, 1);
+    check_bank;
   end
 endtask
 
 // PACKETS BY POSITION
 // Position index = 8 x subframe + packet, so a frame's positions count up
 integer packet_id = 0;
-integer expected_discards = 0;
-integer expected_fills = 0;
 real first_word_time = 0.0;
 
 function [17:0] position_at;
@@ -1277,17 +1463,20 @@ task run_early;
   begin
     start_stream;
 
-    // Two heads held at once. The first is released in the first slot that
-    // sees seq_have, the second in the slot after the 32 accumulates.
+    // Two heads held at once after the frame start, which goes alone because
+    // in resync a lane keeps only its newest frame start. The first head is
+    // released in the first slot that sees seq_have, the second in the slot
+    // after the 32 accumulates.
+    take_packet(position_at(4'd5, 0), 1'b1);
     next_words;
     first_id = packet_id;
-    queue_packet(packet_id, position_at(4'd5, 0), 1'b0);
-    next_words;
     queue_packet(packet_id, position_at(4'd5, 1), 1'b0);
+    next_words;
+    queue_packet(packet_id, position_at(4'd5, 2), 1'b0);
     wait_sent;
     expect_have(4'd5);
-    push_release(position_at(4'd5, 0), 1'b1, first_id, 1'b1, 1'b1);
-    push_release(position_at(4'd5, 1), 1'b1, packet_id, 1'b1, 1'b0);
+    push_release(position_at(4'd5, 1), 1'b1, first_id, 1'b1, 1'b0);
+    push_release(position_at(4'd5, 2), 1'b1, packet_id, 1'b1, 1'b0);
     wait (cmd_next == cmd_count);
     repeat (16) @(posedge core_clk);
     check_events(0, 0, 0);
@@ -1295,7 +1484,7 @@ task run_early;
     // Resync starts while a head is held, and heads not at packet 0 of
     // subframe 0 are dropped without a count
     next_words;
-    queue_packet(packet_id, position_at(4'd5, 2), 1'b0);
+    queue_packet(packet_id, position_at(4'd5, 3), 1'b0);
     wait_sent;
     expect_have(4'd5);
     idle_sync = 1'b1;
@@ -1303,7 +1492,7 @@ task run_early;
     repeat (16) @(posedge core_clk);
     forbid_have = 1'b1;
     next_words;
-    queue_packet(packet_id, position_at(4'd5, 3), 1'b0);
+    queue_packet(packet_id, position_at(4'd5, 4), 1'b0);
     wait_sent;
     repeat (100) @(posedge core_clk);
     forbid_have = 1'b0;
@@ -1469,10 +1658,9 @@ initial begin : main
     if (solve_cycles_max != 8 * 255)
       fail("solve pass not at one result per slot");
   end
-  if (!failed) begin
+  if (!failed)
     $display("BENCH PASS");
-    $finish;
-  end
+  $finish;
 end
 
 initial begin : watchdog
