@@ -72,8 +72,8 @@ reason = "the elastic buffer's Gray pointers, which change one bit a step, and i
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2"]
-reason = "asserted asynchronously and released through the rx reset synchronizer"
+to = ["u_rx_reset_sync.stage1"]
+reason = "asserted asynchronously into the rx reset synchronizer's first stage, whose second stage takes the assertion and the release on rx_clk"
 
 [[crossing]]
 scheme = "qualified"
