@@ -61,29 +61,39 @@ proc tree_mean_arrival {tap} {
 # Adds delay buffers ahead of load_pin until the arrival that the script
 # measure gives reaches target within the tolerance, or removes the chain's
 # own buffers (named prefix*) when it is late. Returns the change in buffers.
+# A delay buffer can be longer than the tolerance window, so a step that
+# crosses the window ends the chain on whichever side is nearer the target
+# instead of stepping back and forth.
 proc balance_chain {load_pin prefix measure target tolerance buffer {limit 40}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set change 0
+    set last_step 0
+    set last_error 0.0
     for {set step 0} {$step < $limit} {incr step} {
-        set arrival [uplevel #0 $measure]
-        if {$arrival < $target - $tolerance} {
+        set error [expr {[uplevel #0 $measure] - $target}]
+        if {abs($error) <= $tolerance} break
+        set direction [expr {$error < 0 ? 1 : -1}]
+        set crossed [expr {$last_step != 0 && $direction != $last_step}]
+        if {$crossed && abs($error) <= abs($last_error)} break
+
+        if {$direction > 0} {
             set pin [get_pins $load_pin]
             set inst [$block findInst [file dirname $load_pin]]
             lassign [[$inst findITerm [file tail $load_pin]] getAvgXY] found x y
             set name ${prefix}[incr ::balance_serial]
             insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $name -net_name ${name}_net \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            incr change
-        } elseif {$arrival > $target + $tolerance} {
+        } else {
             set net [get_nets -of_objects [get_pins $load_pin]]
             set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
             if {[llength $driver] != 1 || ![string match $prefix* [get_full_name $driver]]} break
             remove_buffers [get_full_name $driver]
-            incr change -1
-        } else {
-            break
         }
+        incr change $direction
+        if {$crossed} break
+        set last_step $direction
+        set last_error $error
     }
     return $change
 }
