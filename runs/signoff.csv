@@ -1,18 +1,18 @@
 name,figure,value
 dps_lane,bench_solve_cycles,2040
-dps_lane,cell_area_um2,4299.31
-dps_lane,core_area_um2,6843.39
-dps_lane,die_area_um2,6961.08
-dps_lane,excepted_endpoints,113
+dps_lane,cell_area_um2,4283.31
+dps_lane,core_area_um2,6824.84
+dps_lane,die_area_um2,6942.41
+dps_lane,excepted_endpoints,109
 dps_lane,exceptions,13
-dps_lane,hold_slack_ns,0.007192
+dps_lane,hold_slack_ns,0.004234
 dps_lane,max_delays_ns,0.8
 dps_lane,period_ns,1
-dps_lane,power_mw,12.3648
-dps_lane,setup_slack_ns,0.031265
-dps_lane,synth_cells,25225
-dps_lane,timed_endpoints,21904
-dps_lane,wire_length_um,137679
+dps_lane,power_mw,12.3595
+dps_lane,setup_slack_ns,0.032831
+dps_lane,synth_cells,25028
+dps_lane,timed_endpoints,21900
+dps_lane,wire_length_um,134518
 horcajo_dps,bench_lane_skew_words,12
 horcajo_dps,bench_lane_words_lost,0
 horcajo_dps,bench_solve_cycles,2047

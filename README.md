@@ -11,7 +11,14 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 
 ![horcajo_dps routed, M5 to M7, run make-signoff-5 (identical with top-route-13)](runs/horcajo_dps_route_13.png)
 
-The design is not signed off. Release 1.1 (doc/release-1.1.rst) is this
+The design is not signed off. The RTL now carries three mends made after
+release 1.1 (runs/bench-cases-1.rst). dps_lane has been laid out and signed
+off with them (runs/lane-route-5.rst, SIGNOFF OPEN on its mutant bar alone);
+the top's layout with them (top-route-14) had not finished at this commit,
+so every top figure below is still release 1.1's, on the RTL before the
+mends.
+
+Release 1.1 (doc/release-1.1.rst) is this
 flow as a clean checkout of 2a661fd built it with `make signoff`
 (runs/make-signoff-5.rst): both levels routed to GDS with no router
 violation, and a full sign-off run of each in both modes and at three
@@ -64,23 +71,26 @@ rebuilt every figure of lane-route-4 and top-route-7 with `make signoff`
 RTL freeze: the RTL is frozen at commit 50f905d, with the top's scan chain
 connections of 3ae62c7 (the partitions' chain ports connected in the RTL, for
 the equivalence and RTL checks). From here on an RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+from a report, a review or a failing test, written in its commit. Three
+changes followed, each with a failing case (runs/bench-cases-1.rst): the
+deskew FIFO's expected position (0ea0015), its frame starts in resync
+(2862ae8) and the clocked assertion of the rx and AHB reset synchronizers
+(f6bcfff).
 
 ## Targets and results
 
 Figures are at SS with the 5% derate unless a corner is named, from sign-off
-runs on extracted parasitics. Lane figures are from lane-route-4 (commit
-6c04ad1), which every later clean checkout rebuilt with the same netlist
-and views. Top figures are from make-signoff-5, a clean checkout of 2a661fd
+runs on extracted parasitics. Lane figures are from lane-route-5, the lane
+with the mended RTL. Top figures are from make-signoff-5, a clean checkout of 2a661fd
 whose top came out identical with top-route-13 (the same netlist, stage
 logs and layout picture). Paths through the SRAMs rest on their
 typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, dps_lane | WNS >= 0 at 1.0 GHz | +31.3 ps (SS), +154 ps (FF) | lane-route-4 |
-| hold, dps_lane, func | >= 0 at every corner | +31.1 ps (SS), +7.2 ps (FF) | lane-route-4 |
-| hold, dps_lane, shift | >= 0 | +17.5 ps (SS), +7.2 ps (FF) | lane-route-4 |
+| core_clk setup, dps_lane | WNS >= 0 at 1.0 GHz | +32.8 ps (SS), +158.8 ps (FF) | lane-route-5 |
+| hold, dps_lane, func | >= 0 at every corner | +28.3 ps (SS), +14.1 ps (TT), +4.2 ps (FF) | lane-route-5 |
+| hold, dps_lane, shift | >= 0 | +21.6 ps (SS), +4.2 ps (FF) | lane-route-5 |
 | core_clk setup, horcajo_dps | WNS >= 0 at 1.0 GHz | +6.4 ps (SS, func), +6.6 ps (SS, shift), +171 ps (FF); flat +5.6 ps (SS) | make-signoff-5, flat-timing |
 | hold, horcajo_dps, func | >= 0 at every corner | +33.0 ps (SS), +16.5 ps (TT), +5.8 ps (FF); flat +31.1 ps (SS) and +5.8 ps (FF) | make-signoff-5, flat-timing |
 | hold, horcajo_dps, shift | >= 0 | +33.0 ps (SS), +16.5 ps (TT), +4.9 ps (FF); flat +31.1 ps (SS) and +4.9 ps (FF) | make-signoff-5, flat-timing |
@@ -88,24 +98,24 @@ typical-only views and are estimates.
 | core_clk skew across levels | under 100 ps | 140.1 ps (open: a lockup latch of the top against a register of the table); 221.5 ps in top-route-9, 224.3 ps at release 1.0; the partitions alone 104.6 ps, 78.4 ps without their lockup latches | flat-clocks on make-signoff-5, skew-split-1 |
 | rx_clk insertion and skew | under 350 ps, under 80 ps | 145.5 to 146.4 ps, 24.9 to 25.1 ps in every lane | flat-clocks on make-signoff-5 |
 | Gray buses | delay under 800 ps, skew under 150 ps | 127.4 ps and 40.5 ps at worst (SS); 66.1 and 20.4 ps (FF) | doc/gray_buses.rst, make-signoff-5 |
-| static IR drop | 3% per rail, 1.0% in the lane | lane 0.41% VSS and VDD; top 1.94% VDD and 1.50% VSS from its 27 bumps (limit 2%), with the lanes at their own bench's 12.36 mW; 2.35% for both levels (VDD, the sum) | lane-signoff-2, make-signoff-5 |
-| router violations, DRC, LVS | none | lane 0, 0, pass; top 0, 0 in the 265 of 1,323 windows that the deck ran, pass | lane-route-4, make-signoff-5 |
-| cells per partition | about 21,000 | 25,225 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-4 |
+| static IR drop | 3% per rail, 1.0% in the lane | lane 0.45% VSS, 0.49% VDD; top 1.94% VDD and 1.50% VSS from its 27 bumps (limit 2%), with the lanes at their own bench's 12.36 mW; 2.43% for both levels (VDD, the sum) | lane-route-5, make-signoff-5 |
+| router violations, DRC, LVS | none | lane 0, 0 in the 36 of 77 windows that the deck ran, pass; top 0, 0 in 265 of 1,323 windows, pass | lane-route-5, make-signoff-5 |
+| cells per partition | about 21,000 | 25,028 at synthesis, NUM_MULTIPLIERS = 3 | lane-route-5 |
 | cells of the top | about 10,000 | 8,217 own cells, buffers and ties aside | make-signoff-5 |
-| partition utilization | 58% | 59% placed, 63% routed with 928 hold buffers (lane-route-3: 70% with 5,637) | lane-route-4 |
+| partition utilization | 58% | 58.0% at floorplan, 59% placed, 63.2% routed with 854 hold buffers (lane-route-3: 70% with 5,637) | lane-route-5 |
 | outline | about 3:1 | 625.1 x 208.7 um, 3.00:1, 130,465 um2 (goal 131,000) | make-signoff-5 |
 | gaps next to partitions | under 12 um | 10 um (floorplan check passed) | top-place-1 |
 | SLVT share | under 28% | 2.92% of 230,534 cells over both levels, 1.88% of the top's own | slvt-share on make-signoff-5 |
 | solve throughput | one pixel per 8-cycle slot | solve_cycles 2047 | make-signoff-5 bench |
 | lane skew | 12 words, +/-300 ppm, nothing lost | lane_skew_words 12, lane_words_lost 0; 4 frames of 2,048 subframes, 16,777,216 words, none lost | make-signoff-5 bench, skew-long-1 |
 | coefficients after the bin decision | within 6 core cycles | 3 cycles, asserted in every run | make-signoff-5 bench |
-| gate simulation | every run, four starts | 24 of 24 at each level | lane-signoff-2, make-signoff-5 |
+| gate simulation | every run, four starts | 24 of 24 at each level | lane-route-5, make-signoff-5 |
 | mutants, horcajo_dps | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | make-signoff-5 |
-| mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20, by the lane testbench alone | mutants-3, lane-signoff-2 |
-| coverage | 90% of lines and branches | 96.3% and 95.1% at the top; 97.4% and 96.7% at the lane, by the lane testbench alone | make-signoff-5, lane-signoff-2 |
-| power | reported | lane 12.36 mW on the lane testbench's random run (7.57 mW on the top's workload at lane 0 in lane-route-4); top 150.7 mW on the workload at TT, of which 144.4 mW are the eight lanes at 12.36 mW and the SRAMs, and 6.26 mW the top's own cells (6.25 mW in top-route-9) | lane-signoff-2, make-signoff-5 |
-| scan chains shift | every chain | lane 4 of 4, top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane and scan-shift-top on make-signoff-5 |
-| no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane and four-state-top on make-signoff-5 |
+| mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20, by the lane testbench alone | mutants-3, lane-route-5 |
+| coverage | 90% of lines and branches | 96.3% and 95.1% at the top; 97.3% and 96.6% at the lane, by the lane testbench alone | make-signoff-5, lane-route-5 |
+| power | reported | lane 12.36 mW on the lane testbench's random run (7.57 mW on the top's workload at lane 0 in lane-route-4); top 150.7 mW on the workload at TT, of which 144.4 mW are the eight lanes at 12.36 mW and the SRAMs, and 6.26 mW the top's own cells (6.25 mW in top-route-9) | lane-route-5, make-signoff-5 |
+| scan chains shift | every chain | lane 4 of 4 (5,329 flops), top 8 of 8 (44,809 flops), routed netlists | scan-shift-lane on lane-route-5, scan-shift-top on make-signoff-5 |
+| no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane on lane-route-5, four-state-top on make-signoff-5 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 22 files, each loaded at SS and FF (views-load passed) | views/MANIFEST.rst, make-signoff-5 |
 
 ## Closed and open
@@ -114,7 +124,8 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 (doc/design_review.rst), integration notes (doc/integration.rst), the Murphi
 models of the lane ordering rules, the Python reference model, the full RTL of
 both levels, the top-level testbench (twelve runs), the lane testbench (twelve
-runs, the lane's own bench) and the long skew bench, constraints for both
+runs, the lane's own bench), the long skew bench and the reset edge bench,
+constraints for both
 modes, the flow from synthesis to GDS at both levels with the top's own clock
 trunk and the band tree's route guides, shift-mode hold repair and a scripted ECO on the routed top (5_3_eco,
 5_4_eco_route, 5_5_eco_final) and a last round against flat timing at the
@@ -126,6 +137,9 @@ flat timing, flat clocks and SLVT share, each seen to fail on a bad input and
 each run on the routed levels.
 
 Open (signoff/pending lists the sign-off items with their figures):
+
+- the top's layout, sign-off and own checks with the mended RTL
+  (top-route-14), which had not finished at this commit
 
 - the core clock's skew across the levels, 140.1 ps against 100
   (make-signoff-5; insertion 579.8 ps is met). The partitions' rising-edge
@@ -142,7 +156,9 @@ Open (signoff/pending lists the sign-off items with their figures):
 ## Building and testing
 
 The test command is `make ci` (what .ci/run calls). It runs the reference
-model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
+model's tests, the short skew bench and the reset edge bench (each also once
+on its planted fault), `signoff run --only lock,design,bench,mutants,coverage`
+at both levels,
 the lane flow through placement with `signoff run --early` and the floorplan
 check (and that check once on a bad input), the lane abstract from the placed
 lane (an estimate, because CI stops at placement), and top synthesis with
