@@ -94,6 +94,14 @@ horcajo_dps, twelve runs    errors, gap_abort all pass
 reset edge                  fails             passes
 =========================== ================= ====================
 
+``make skew-long`` on the mended RTL passed its three cases (extremes and
+seeds 1 and 2, four frames of 2,048 subframes each)::
+
+   words traced: 16777216 of completed frames, 16777216 accumulate slots, 0 empty
+   words lost: 0
+   results checked: 8192, differing: 0
+   largest lane-to-lane skew at the receiver: 11.99 words (119.89 ns, position 41550)
+
 The top bench's twelve runs take 21.6 s of simulation (20.7 s before), and
 the lane bench's 3.0 s (2.7 s). A CI dry run on a fresh clone of d417ab3
 gave 14 passed, 0 failed in 19 min 29 s. The lane's mutant bar is unchanged

@@ -41,6 +41,7 @@ make-signoff-4 horcajo_dps    sign-off (FAIL)  +4.3      0        -51.9 sh. 0   
 top-route-12   horcajo_dps    sign-off (FAIL)  +4.3      0        +6.4 sh.  0          0 s.  2,642 um2 cells
 top-route-13   horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
 make-signoff-5 horcajo_dps    sign-off (OPEN)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
+lane-route-5   dps_lane       sign-off (OPEN)  +32.8     0        +4.2      0          0 s.  4,283 um2 cells, 63.2%
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -84,3 +85,5 @@ Records:
 - skew-split-1.rst: top-route-13's flat core_clk skew split by sink group; the lanes' lockup latches and the falling edge's lag in the buffer tree (a study, nothing built)
 - make-signoff-5.rst: make signoff from a clean checkout of 2a661fd, whose top came out identical with top-route-13; the layout of release 1.1
 - release-bars-2.rst: both levels under the release bars, on make-signoff-5's databases
+- bench-cases-1.rst: three faults in the RTL, a failing case for each before its mend and the benches after it
+- lane-route-5.rst: dps_lane with the mended RTL, from an empty build folder, and its sign-off
