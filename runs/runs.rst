@@ -42,6 +42,7 @@ top-route-12   horcajo_dps    sign-off (FAIL)  +4.3      0        +6.4 sh.  0   
 top-route-13   horcajo_dps    sign-off (FAIL)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
 make-signoff-5 horcajo_dps    sign-off (OPEN)  +6.4      0        +4.9 sh.  0          0 s.  2,611 um2 cells
 lane-route-5   dps_lane       sign-off (OPEN)  +32.8     0        +4.2      0          0 s.  4,283 um2 cells, 63.2%
+top-route-14   horcajo_dps    5_7_eco_shift    +2.3      \-       +5.0      0          4     stopped, DRT-1231
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -87,3 +88,4 @@ Records:
 - release-bars-2.rst: both levels under the release bars, on make-signoff-5's databases
 - bench-cases-1.rst: three faults in the RTL, a failing case for each before its mend and the benches after it
 - lane-route-5.rst: dps_lane with the mended RTL, from an empty build folder, and its sign-off
+- top-route-14.rst: horcajo_dps with the mended RTL, the clock balance's stepping fixed, stopped in the last ECO stage with four M2 markers at an SRAM edge

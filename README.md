@@ -13,10 +13,12 @@ AXI4-Stream, all at a 1.0 GHz core clock. Two levels are hardened: dps_lane
 
 The design is not signed off. The RTL now carries three mends made after
 release 1.1 (runs/bench-cases-1.rst). dps_lane has been laid out and signed
-off with them (runs/lane-route-5.rst, SIGNOFF OPEN on its mutant bar alone);
-the top's layout with them (top-route-14) had not finished at this commit,
-so every top figure below is still release 1.1's, on the RTL before the
-mends.
+off with them (runs/lane-route-5.rst, SIGNOFF OPEN on its mutant bar alone).
+The top's layout with them (runs/top-route-14.rst) stopped in its last ECO
+stage, on a scan flop's pin without an access point, with four M2 spacing
+markers left at one bank's SRAM edge, so the top has not been signed off
+with the mends and every top figure below is still release 1.1's, on the
+RTL before them.
 
 Release 1.1 (doc/release-1.1.rst) is this
 flow as a clean checkout of 2a661fd built it with `make signoff`
@@ -138,8 +140,10 @@ each run on the routed levels.
 
 Open (signoff/pending lists the sign-off items with their figures):
 
-- the top's layout, sign-off and own checks with the mended RTL
-  (top-route-14), which had not finished at this commit
+- the top's layout, sign-off and own checks with the mended RTL:
+  top-route-14 stopped in 5_7_eco_shift (DRT-1231 on u_merge's scan flop)
+  with four M2 spacing markers at u_bank6's SRAM edge, which a full
+  reroute did not clear (runs/top-route-14.rst)
 
 - the core clock's skew across the levels, 140.1 ps against 100
   (make-signoff-5; insertion 579.8 ps is met). The partitions' rising-edge
