@@ -55,7 +55,10 @@ x = 492.46 um on M2, the east edge of u_bank6/u_sram (mirrored), between the
 macro and the wires of u_bank6/net7114, net7133, net7169 and net7184. These
 nets join the macro's wd_in pins on that edge to buffers placed below it
 (place7114 at 491.2, 117.7 um), and the router runs them along the edge.
-The full reroute of 5_4_eco_route left them in place, so they need a change
+The macro's LEF obstructs M1 to M3 over its whole area and gives each wd_in
+pin as an M4 shape on that edge, so each marker is where a wire leaves a
+pin downwards beside the M2 obstruction. The full reroute of 5_4_eco_route
+left them in place, so they need a change
 to the inputs (a keep-out strip of M2 along the macro's pin edge, or the
 buffers kept off the edge), not another route.
 
