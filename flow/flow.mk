@@ -214,8 +214,11 @@ top-final: top-route
 	    $(PROJECT_DIR)/flow/flat_eco.sh $(PROJECT_DIR)/scripts/sta_design.tcl
 	@$(STAGE) $(TOP)/5_7_eco_shift.odb "mkdir -p $(TOP)/eco_shift \
 	        && $(call openroad_stage,horcajo_dps,flat_extract.tcl,5_7_extract,INPUT=5_6_flat_eco.odb OUT_DIR=eco_shift) \
-	        && $(call openroad_stage,horcajo_dps,eco_shift.tcl,5_7_eco_shift,$(TOP_ENV) INPUT=5_6_flat_eco.odb OUTPUT=5_7_eco_shift.odb SPEF=eco_shift/horcajo_dps.spef SDC=$(TOP_SHIFT_SDC))" \
-	    $(TOP)/5_6_flat_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/flat_extract.tcl $(TCL)/eco_shift.tcl $(TCL)/trunk_guides.tcl
+	        && cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(TOP_ENV) \
+	            INPUT=5_6_flat_eco.odb OUTPUT=5_7_eco_shift.odb SPEF=eco_shift/horcajo_dps.spef SHIFT_SDC=$(TOP_SHIFT_SDC) FUNC_SDC=$(TOP_SDC) \
+	            sh $(PROJECT_DIR)/flow/eco_shift.sh" \
+	    $(TOP)/5_6_flat_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl \
+	    $(TCL)/flat_extract.tcl $(TCL)/eco_shift.tcl $(TCL)/eco_shift_route.tcl $(TCL)/keep_out.tcl $(TCL)/trunk_guides.tcl $(PROJECT_DIR)/flow/eco_shift.sh
 	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_7_eco_shift.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/5_7_eco_shift.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
 	@$(STAGE) $(TOP)/6_final.gds "$(call stream,$(TOP),horcajo_dps,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds)" \
