@@ -499,34 +499,34 @@ constraints of its own.
 ================= ======= =========================================== ==============
 level             chains  scan flops                                  run
 ================= ======= =========================================== ==============
-horcajo_dps       8       44,809 over both levels: chain N holds the     top-route-7
+horcajo_dps       8       44,810 over both levels: chain N holds the     top-route-15
                           5,329 flops of partition N and 272 of the
-                          top's (273 in chain 7)
-dps_lane          4       5,329: 1,332 a chain, 1,333 in chain 3       lane-route-4
+                          top's (273 in chains 3 and 7)
+dps_lane          4       5,329: 1,332 a chain, 1,333 in chain 3       lane-route-5
 ================= ======= =========================================== ==============
 
 At 100 MHz a load of 5,602 flops takes about 56 us. Every chain shifts on the
-routed netlists (scan-shift-top on top-route-7, 8 of 8 chains), and shift-mode hold passes at
+routed netlists (scan-shift-top on top-route-15, 8 of 8 chains), and shift-mode hold passes at
 every corner in sign-off.
 
 Open items
 ----------
 
-This list is that of run top-route-9 on the lane of lane-route-4. Paths
+This list is that of run top-route-15 on the lane of lane-route-5. Paths
 through the SRAMs are estimates.
 
 ============ ========================================== ================================= ==============
-check        item                                       figure (top-route-9)              limit
+check        item                                       figure (top-route-15)             limit
 ============ ========================================== ================================= ==============
-flat-clocks  core_clk insertion and skew over both      684.3 ps, 221.5 ps at SS          595 ps, 100 ps
+flat-clocks  core_clk insertion and skew over both      595.2 ps, 159.2 ps at SS          595 ps, 100 ps
              levels
-mutants      dps_lane's mutants (lane-route-4)          25 of 30 caught                   26
+mutants      dps_lane's mutants (lane-route-5)          25 of 30 caught                   26
 ============ ========================================== ================================= ==============
 
 Sign-off at the top passes every check but levels (the lane's mutant row),
-timing each lane by its timing view: setup +0.2 ps at SS, hold +10.8 ps at
-FF, port skew 42.9 ps. Flat timing of the same database passes in both modes
-at SS and FF (setup +3.8 ps, hold +5.6 ps).
+timing each lane by its timing view: setup +6.6 ps at SS, hold +5.8 ps at
+FF, port skew 56.3 ps (hclk). Flat timing of the same database passes in
+both modes at SS and FF (setup +11.1 ps, hold +4.2 ps).
 
 The lane's timing view (dps_lane_SS.lib and the other corners) reads the
 paths across its pins better than the lane does. Each input has one setup
