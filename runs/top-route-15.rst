@@ -4,7 +4,9 @@ top-route-15: horcajo_dps with the mended RTL, routed and signed off
 ``make top-final bump-sources`` at commit dafc531, 8 threads, on the build
 folder of top-route-14: every stage up to 5_6_flat_eco was up to date (same
 inputs, same commands) and was kept, and 5_7_eco_shift, 6_final and the GDS
-were made again with the new last stage. Then ``signoff run
+were made again with the new last stage (a comment in
+flow/tcl/keep_out.tcl was corrected after this run; its code is
+unchanged). Then ``signoff run
 signoff/horcajo_dps.toml --record -j 5`` on the lane of lane-route-5, the
 hand-off views, and the own checks.
 

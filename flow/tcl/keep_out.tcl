@@ -2,10 +2,11 @@
 # The SRAMs' abstracts obstruct M1 to M4 over the whole macro and give the
 # pins as M4 squares on its side. A V2 on the first M3 track beside that side
 # leaves its M2 end 15 nm from the M2 obstruction, against 18 nm; in
-# top-route-14 every detailed route left four to seven such markers on the
-# pin side of u_bank6/u_sram, and 64 passes did not clear them. A routing
-# blockage of M2 along both sides of each macro keeps V2 off those tracks;
-# the router treats it as it treats the abstract. Returns the blockages.
+# top-route-14 each of its three detailed routes left four to seven such
+# markers on the pin side of u_bank6/u_sram after its ten passes. A routing
+# blockage of M2 along both sides of each macro keeps V2 off those tracks:
+# with it the last route of top-route-15 ended with no violation. Returns
+# the blockages.
 proc keep_out_macro_sides {block masters layer_name width_um} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     set width [expr {round($width_um * [$block getDbUnitsPerMicron])}]
