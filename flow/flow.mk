@@ -218,7 +218,8 @@ top-final: top-route
 	            INPUT=5_6_flat_eco.odb OUTPUT=5_7_eco_shift.odb SPEF=eco_shift/horcajo_dps.spef SHIFT_SDC=$(TOP_SHIFT_SDC) FUNC_SDC=$(TOP_SDC) \
 	            sh $(PROJECT_DIR)/flow/eco_shift.sh" \
 	    $(TOP)/5_6_flat_eco.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SHIFT_SDC) $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl \
-	    $(TCL)/flat_extract.tcl $(TCL)/eco_shift.tcl $(TCL)/eco_shift_route.tcl $(TCL)/keep_out.tcl $(TCL)/trunk_guides.tcl $(PROJECT_DIR)/flow/eco_shift.sh
+	    $(TCL)/flat_extract.tcl $(TCL)/eco_shift.tcl $(TCL)/eco_shift_route.tcl $(TCL)/keep_out.tcl $(TCL)/trunk_guides.tcl \
+	    $(TCL)/route_changed.tcl $(PROJECT_DIR)/flow/eco_shift.sh $(PROJECT_DIR)/flow/route_retry.sh
 	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_7_eco_shift.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/5_7_eco_shift.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
 	@$(STAGE) $(TOP)/6_final.gds "$(call stream,$(TOP),horcajo_dps,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds)" \

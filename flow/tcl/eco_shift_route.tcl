@@ -8,15 +8,14 @@
 # had repaired to +2.3 ps on its own extraction before the route. Setup and
 # hold are repaired here with the margins of the earlier rounds.
 #
-# Environment: CLEAR_PINS names a file of pins (INSTANCE/PIN, one a line)
-# whose nets lose their wires as well. The router can stop with DRT-1231 on
-# such a pin of a net that no repair touched; the driver then adds the pin
-# and runs this session again.
+# Environment: CLEAR_PINS, the file of pins whose nets lose their wires as
+# well (route_changed.tcl).
 source $::env(PROJECT_DIR)/flow/$::env(LEVEL)/settings.tcl
 source $::env(PROJECT_DIR)/flow/tcl/libs_corners.tcl
 source $::env(PROJECT_DIR)/flow/tcl/eco_place.tcl
 source $::env(PROJECT_DIR)/flow/tcl/trunk_guides.tcl
 source $::env(PROJECT_DIR)/flow/tcl/keep_out.tcl
+source $::env(PROJECT_DIR)/flow/tcl/route_changed.tcl
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
@@ -59,33 +58,6 @@ legalize_changed $block $before func
 # ROUTING
 lassign [clear_changed_wires $block $before $pins_before] moved rerouted
 puts "ECO SHIFT FUNC $moved cells added, moved or resized, $rerouted nets with new guides"
-set macros [list $bank_macro $table_macro]
-set keep_out [keep_out_macro_sides $block $macros M2 0.036]
-puts "ECO SHIFT FUNC [clear_wires_at_blockages $block $macros $keep_out M2] nets of the SRAMs' pins lose wires beside their sides"
-set cleared 0
-if {[file exists $::env(CLEAR_PINS)]} {
-    set file [open $::env(CLEAR_PINS)]
-    foreach pin [split [string trim [read $file]] \n] {
-        if {$pin eq ""} continue
-        set index [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$index - 1}]]]
-        if {$inst eq "NULL"} { error "ECO SHIFT FUNC no instance for $pin" }
-        set iterm [$inst findITerm [string range $pin [expr {$index + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO SHIFT FUNC no net on $pin" }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr cleared }
-    }
-    close $file
-}
-puts "ECO SHIFT FUNC $cleared nets of pins without access point lose wires"
-global_route -end_incremental -congestion_report_file reports/congestion_eco_shift.rpt
-pin_trunk_guides 1
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-detailed_route -output_drc reports/eco_shift_drc.rpt -or_seed 1 -verbose 1
-# The blockages served the router alone and are not part of the layout.
-foreach blockage $keep_out { odb::dbObstruction_destroy $blockage }
-check_antennas -report_file reports/eco_shift_antennas.rpt
+route_changed_nets $block "ECO SHIFT FUNC" eco_shift $::env(CLEAR_PINS)
 
 write_db $::env(OUTPUT)
