@@ -225,9 +225,10 @@ top-final: top-route
 	    $(TOP)/5_7_eco_shift.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl \
 	    $(TCL)/flat_extract.tcl $(TCL)/clock_balance.tcl $(TCL)/fall_taps.tcl $(TCL)/eco_clock.tcl $(TCL)/keep_out.tcl $(TCL)/trunk_guides.tcl \
 	    $(TCL)/route_changed.tcl $(PROJECT_DIR)/flow/eco_clock.sh $(PROJECT_DIR)/flow/route_retry.sh
-	@$(STAGE) $(TOP)/5_9_trunk_route.odb "cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) \
-	        INPUT=5_8_eco_clock.odb OUTPUT=5_9_trunk_route.odb sh $(PROJECT_DIR)/flow/trunk_route.sh" \
-	    $(TOP)/5_8_eco_clock.odb $(TOP_SETTINGS) $(TCL)/trunk_route.tcl $(TCL)/keep_out.tcl $(TCL)/trunk_guides.tcl $(TCL)/route_changed.tcl \
+	@$(STAGE) $(TOP)/5_9_trunk_route.odb "cd $(TOP) && env LEVEL=horcajo_dps PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE='$(DONT_USE)' $(TOP_ENV) \
+	        INPUT=5_8_eco_clock.odb OUTPUT=5_9_trunk_route.odb SDC=$(TOP_SDC) sh $(PROJECT_DIR)/flow/trunk_route.sh" \
+	    $(TOP)/5_8_eco_clock.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/eco_place.tcl $(TCL)/flat_extract.tcl \
+	    $(TCL)/trunk_route.tcl $(TCL)/keep_out.tcl $(TCL)/trunk_guides.tcl $(TCL)/route_changed.tcl \
 	    $(PROJECT_DIR)/flow/trunk_route.sh $(PROJECT_DIR)/flow/route_retry.sh
 	@$(STAGE) $(TOP)/6_final.odb "$(call openroad_stage,horcajo_dps,final.tcl,6_final,$(TOP_ENV) INPUT=5_9_trunk_route.odb OUTPUT=6_final.odb SDC=$(TOP_SDC))" \
 	    $(TOP)/5_9_trunk_route.odb $(TOP_MACRO_LIBS) $(LANE)/dps_lane_FF.lib $(TOP_SDC) $(TOP_SETTINGS) $(CORNER_LIBS) $(TCL)/final.tcl
