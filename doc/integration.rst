@@ -512,21 +512,22 @@ every corner in sign-off.
 Open items
 ----------
 
-This list is that of run top-route-15 on the lane of lane-route-5. Paths
+This list is that of run top-route-16 on the lane of lane-route-5. Paths
 through the SRAMs are estimates.
 
 ============ ========================================== ================================= ==============
-check        item                                       figure (top-route-15)             limit
+check        item                                       figure (top-route-16)             limit
 ============ ========================================== ================================= ==============
-flat-clocks  core_clk insertion and skew over both      595.2 ps, 159.2 ps at SS          595 ps, 100 ps
+flat-clocks  core_clk skew over both levels             116.6 ps at SS                    100 ps
              levels
 mutants      dps_lane's mutants (lane-route-5)          25 of 30 caught                   26
 ============ ========================================== ================================= ==============
 
 Sign-off at the top passes every check but levels (the lane's mutant row),
-timing each lane by its timing view: setup +6.6 ps at SS, hold +5.8 ps at
-FF, port skew 56.3 ps (hclk). Flat timing of the same database passes in
-both modes at SS and FF (setup +11.1 ps, hold +4.2 ps).
+timing each lane by its timing view: setup +13.9 ps at SS, hold +6.0 ps at
+FF. Flat timing of the same database passes in both modes at SS and FF
+(setup +14.8 ps, hold +4.2 ps). core_clk's insertion across the levels,
+550.4 ps, is inside its 595 ps.
 
 The lane's timing view (dps_lane_SS.lib and the other corners) reads the
 paths across its pins better than the lane does. Each input has one setup

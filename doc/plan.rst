@@ -383,6 +383,23 @@ buffers are set on placement estimates in the tree stage and again on
 global-route wires. The pins' arrival plus the lane's own mean insertion
 (clock_insertion.tcl from the lane's run) gives that arrival.
 
+The balance counts each sink's rising edge, and every buffer passes the
+falling edge a little more slowly: at the local tap's leaves it comes 56 ps
+after the rising edge at SS. The top's lockup latches open on the falling
+edge, so the last stage of the layout (5_8_eco_clock, flow/tcl/fall_taps.tcl)
+takes every falling-edge sink of a balanced tap (local, far and AHB) off that
+tap's tree onto a tap of its own. The fall tap stands beside the first
+buffer of the tap's delay chain and is fed from it; each cluster of its
+sinks (25 um) has a leaf buffer beside it, with repeaters at most 50 um
+apart on the way, and each leaf takes a chain of delay buffers until its
+sinks' falling edge arrives with the tap's rising-edge sinks. The chains are
+set with the new wires taken as ideal, 100 ps short of that arrival, and
+lengthened by whole buffers on the extraction of their route. A detailed
+route of an ECO stage can rip the trunk's nets up and lay them on the
+signal layers; the stage after it (5_9_trunk_route) routes every net of the
+trunk and the band tree with more than 10 um below M5 again, and fails if
+one stays there.
+
 This is the tree of top-route-7 and top-route-9. A fourth form, built in
 top-route-10 and top-route-11 against the budget below, is described after
 it; it is not in the flow.
@@ -512,42 +529,38 @@ the pins equal, the partitions' own registers give about 90 ps of skew
 about 10 ps for the pins' spread and the top's sinks. The partition's own
 tree, taken above as it was built, is then the stage to shorten as well.
 
-With the band tree's guides set by the flow (top-route-13, the tree of
-top-route-9), flat at SS on sign-off's parasitics, the step from the
-centre buffer's output to the pin drivers' outputs takes 134.2 to 141.2 ps
-(156.7 to 198.7 ps in top-route-9; budget 110 ps with 10 ps of spread),
-the falling edge reaches the pins 30 ps after the rising one (34 ps in
-top-route-9), and the partitions' sinks arrive 548.3 to 555.8 ps late, within 7.5 ps of each other
-across the eight lanes, and core_clk's insertion is 579.8 ps, inside its
-595 ps. The skew is 140.1 ps: its worst pair is a lockup latch of the top
-(scan_lockup_0, 579.8 ps late) against a register of the table
-(u_coef/access_read_data[4], 420.2 ps early), and the partitions' sinks
-alone span 426.2 ps early to 555.8 ps late.
+On the layout with the mended RTL and the fall taps (top-route-16), flat at
+SS on sign-off's parasitics, core_clk's insertion is 550.4 ps, inside its
+595 ps, and its skew 116.6 ps. The partitions' registers span 414.2 to
+531.3 ps, the top's own registers 422.5 to 550.4 ps, its lockup latches
+open at 502.1 to 522.0 ps (late), and the SRAM clock pins span 422.2 to
+531.4 ps. The worst pair is u_frame_seq/solve_pending, a register on the
+local tap, 550.4 ps late, against the lane register
+u_lane1/u_deskew/write_pointer[4], 414.2 ps early; their paths part at the
+trunk's drop ahead of the centre.
 
-Split by sink group on the same figures (runs/skew-split-1.rst), the
-partitions' latest sinks are their lockup latches, which open on the
-falling edge; their rising-edge registers end at 522.7 to 529.6 ps and
-alone give 78.4 ps of skew, while with the latches the partitions give
-104.6 ps. Each buffer passes the falling edge a little more slowly, so a
-latch ends 42.9 ps after a register on its leaf, 29.6 ps of it from the
-top's tree. The next form therefore needs three things, in this order:
+Split by sink group on the layout of release 1.1 (runs/skew-split-1.rst),
+the partitions' rising-edge registers alone gave 78.4 ps of skew and with
+their lockup latches 104.6 ps, since the lanes' latches open on the falling
+edge too. What the skew still needs:
 
 ============================== ====================== ==================
-stage                          top-route-13           aim
+stage                          top-route-16           aim
 ============================== ====================== ==================
-falling edge after the rising  +29.6 ps               under 5 ps
-edge at the partition pins
-partitions' sinks, late        522.7 to 555.8 ps      522.7 to 530 ps
-top registers, early to late   420.2 to 555.6 ps      426 to 530 ps
-SRAM clock pins                441.2 to 555.7 ps      426 to 530 ps
-top lockup latches, late       up to 579.8 ps         under 530 ps
-skew                           140.1 ps               about 80 ps
+partitions' sinks, late        522.7 to 531.3 ps      522.7 to 530 ps
+top registers, early to late   422.5 to 550.4 ps      inside the lanes'
+                                                      span
+SRAM clock pins                422.2 to 531.4 ps      inside the lanes'
+                                                      span
+top lockup latches, late       502.1 to 522.0 ps      inside the lanes'
+                                                      span (met)
+skew                           116.6 ps               about 80 ps
 ============================== ====================== ==================
 
-The partition's own tree stays as it is on these figures: its registers
-give 78.4 ps across the eight lanes. A tree that passes both edges alike
-(inverter pairs, as the fourth form had) is the first step; the top's own
-sinks are then brought inside the lanes' span on extracted wires.
+The partition's own tree, with its lockup latches, and the spread of the
+top's local tree are the stages to shorten; a tree that passes both edges
+alike (inverter pairs, as the fourth form had) would serve the lanes'
+latches as the fall taps serve the top's.
 
 rx_clkN
 ~~~~~~~

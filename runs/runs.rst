@@ -44,6 +44,7 @@ make-signoff-5 horcajo_dps    sign-off (OPEN)  +6.4      0        +4.9 sh.  0   
 lane-route-5   dps_lane       sign-off (OPEN)  +32.8     0        +4.2      0          0 s.  4,283 um2 cells, 63.2%
 top-route-14   horcajo_dps    5_7_eco_shift    +2.3      \-       +5.0      0          4     stopped, DRT-1231
 top-route-15   horcajo_dps    sign-off (OPEN)  +6.6      0        +5.8      0          0 s.  2,472 um2 cells
+top-route-16   horcajo_dps    sign-off (OPEN)  +13.9     0        +6.0      0          0 s.  2,479 um2 cells
 ============== ============== ================ ========= ======== ========= ========== ===== =====================
 
 Records:
@@ -91,3 +92,4 @@ Records:
 - lane-route-5.rst: dps_lane with the mended RTL, from an empty build folder, and its sign-off
 - top-route-14.rst: horcajo_dps with the mended RTL, the clock balance's stepping fixed, stopped in the last ECO stage with four M2 markers at an SRAM edge
 - top-route-15.rst: top-route-14 finished by a new last stage (shift-mode setup, functional slack, an M2 keep-out beside the SRAMs for its route), and its sign-off: open on levels alone
+- top-route-16.rst: the top's lockup latches on taps of their own (5_8_eco_clock), the trunk's nets kept on the clock layers (5_9_trunk_route), and its sign-off: core_clk insertion 550.4 ps (met), skew 116.6 ps

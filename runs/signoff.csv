@@ -16,16 +16,16 @@ dps_lane,wire_length_um,134518
 horcajo_dps,bench_lane_skew_words,12
 horcajo_dps,bench_lane_words_lost,0
 horcajo_dps,bench_solve_cycles,2047
-horcajo_dps,cell_area_um2,2471.78
+horcajo_dps,cell_area_um2,2479.39
 horcajo_dps,core_area_um2,129532
 horcajo_dps,die_area_um2,130297
 horcajo_dps,excepted_endpoints,1734
 horcajo_dps,exceptions,14
-horcajo_dps,hold_slack_ns,0.005814
+horcajo_dps,hold_slack_ns,0.005963
 horcajo_dps,max_delays_ns,0.8
 horcajo_dps,period_ns,1
-horcajo_dps,power_mw,150.621
-horcajo_dps,setup_slack_ns,0.006626
+horcajo_dps,power_mw,150.819
+horcajo_dps,setup_slack_ns,0.01386
 horcajo_dps,synth_cells,9319
 horcajo_dps,timed_endpoints,18886
-horcajo_dps,wire_length_um,547580
+horcajo_dps,wire_length_um,548102

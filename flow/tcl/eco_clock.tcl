@@ -21,10 +21,7 @@ source $::env(PROJECT_DIR)/flow/tcl/keep_out.tcl
 source $::env(PROJECT_DIR)/flow/tcl/route_changed.tcl
 
 # The SRAMs' nets keep their wires in this stage: it changes none of them,
-# and the route of 5_7_eco_shift laid them outside the keep-out. Cleared
-# again beside it (24 and 22 nets in a first build of this stage), after
-# the second route the trunk from the mux to the band ran on M2 and M4 in
-# place of M6, with its guides unchanged, and came 27 ps later.
+# and the route of 5_7_eco_shift laid them outside the keep-out.
 proc clear_wires_at_blockages {block masters blockages layer_name} { return 0 }
 read_db $::env(INPUT)
 set_thread_count $::env(NUM_CORES)
