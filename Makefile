@@ -36,3 +36,4 @@ include flow/views.mk
 include flow/gray_doc.mk
 include flow/skew.mk
 include flow/reset_edge.mk
+include flow/bench_fault.mk

@@ -23,6 +23,7 @@ step skew_short make BUILD="$BUILD" skew-short
 step skew_check_fails make BUILD="$BUILD" skew-bad
 step reset_edge make BUILD="$BUILD" reset-edge
 step reset_edge_check_fails make BUILD="$BUILD" reset-edge-bad
+step counter_check_fails make BUILD="$BUILD" counter-bad
 step lane_function verdict "$LOGS/lane_function.out" signoff run signoff/dps_lane.toml --only lock,design,bench,mutants,coverage
 step top_function verdict "$LOGS/top_function.out" signoff run signoff/horcajo_dps.toml --only lock,design,bench,mutants,coverage
 step lane_place make BUILD="$BUILD" lane-place

@@ -54,6 +54,8 @@ localparam [11:0] ADDR_COEF           = 12'h800;
 
 localparam [31:0] WORD_IDLE = 32'h0000_0000;
 localparam [31:0] WORD_SKIP = 32'h1000_0000;
+localparam [31:0] WORD_FLOOD_SOP = {4'h2, 4'h0, 11'd1, 3'd5, 10'd0};   // subframe 1, packet 5
+localparam [31:0] WORD_FLOOD_EOP = 32'h3000_0000;
 
 localparam real AHB_DRIVE = 1.0;   // ns after the hclk edge
 localparam real LANE_DRIVE = 1.5;  // ns after the rx_clk edge
@@ -246,6 +248,13 @@ real rx_half [0:7];
 real rx_phase [0:7];
 reg [7:0] rx_run;
 
+// Discard flood: each SOP word ends the packet that the one before it opened,
+// and the EOP after the last ends that one short, so a lane that sends N SOP
+// words and an EOP counts N discarded packets. It goes before the lane's
+// stream.
+integer flood_sops [0:7];
+reg [7:0] flood_eop;
+
 // Send time of each packet start per position, for the skew figure
 real sop_first [0:POSITIONS-1];
 real sop_last [0:POSITIONS-1];
@@ -307,7 +316,15 @@ generate
       reg [32:0] entry;
       integer position;
       entry = {1'b1, WORD_IDLE};
-      if (tx_on[lane_index] && tx_ptr[lane_index] < tx_len[lane_index]) begin
+      if (flood_sops[lane_index] > 0) begin
+        entry = {1'b1, WORD_FLOOD_SOP};
+        flood_sops[lane_index] = flood_sops[lane_index] - 1;
+        if (flood_sops[lane_index] == 0)
+          flood_eop[lane_index] = 1'b1;
+      end else if (flood_eop[lane_index]) begin
+        entry = {1'b1, WORD_FLOOD_EOP};
+        flood_eop[lane_index] = 1'b0;
+      end else if (tx_on[lane_index] && tx_ptr[lane_index] < tx_len[lane_index]) begin
         if ($realtime >= tx_base[lane_index] + tx_ptr[lane_index] * tx_ref) begin
           entry = stream[lane_index * STREAM_DEPTH + tx_ptr[lane_index]];
           position = stream_position[lane_index * STREAM_DEPTH + tx_ptr[lane_index]];
@@ -1822,6 +1839,26 @@ task run_errors;
     check_counter(ADDR_CRC_ERRORS, 0, 0);
     check_counter(ADDR_FILL_PACKETS, 0, 0);
     check_counter(ADDR_FRAME_COUNT, 0, 0);
+
+    // CRC_ERRORS counts on through 0x8000, then saturates at 0xFFFF
+    flood_discards(4100);
+    check_counter(ADDR_CRC_ERRORS, 32800, 32800);
+    flood_discards(4100);
+    check_counter(ADDR_CRC_ERRORS, 16'hFFFF, 16'hFFFF);
+    check_counter(ADDR_FILL_PACKETS, 0, 0);
+    check_counter(ADDR_OVERFLOWS, 0, 0);
+  end
+endtask
+
+// Every lane sends a discard flood of count packets and the run waits for its end
+task flood_discards;
+  input integer count;
+  integer n;
+  begin
+    for (n = 0; n < 8; n = n + 1)
+      flood_sops[n] = count;
+    for (n = 0; n < 8; n = n + 1)
+      wait (flood_sops[n] == 0 && !flood_eop[n]);
   end
 endtask
 
@@ -2429,6 +2466,7 @@ initial begin : main
   tx_on = 8'h00;
   tx_ref = 10.0;
   tx_start = 0.0;
+  flood_eop = 8'h00;
   m_axis_tready = 1'b1;
   ahb_start_now = 1'b0;
   ahb_hwdata = 32'd0;
@@ -2439,6 +2477,7 @@ initial begin : main
   for (n = 0; n < 8; n = n + 1) begin
     tx_len[n] = 0;
     tx_ptr[n] = 0;
+    flood_sops[n] = 0;
     tx_skew[n] = 0;
     tx_base[n] = 0.0;
     rx_half[n] = 5.0;
@@ -2470,6 +2509,8 @@ initial begin : main
   hclk_period = 4.0;
   scan_period = 10.0;
   watchdog_ns = 60000.0;
+  if (test_name == "errors")
+    watchdog_ns = 150000.0;
   if (test_name == "test_mode") begin
     common_clock = 1'b1;
     test_mode = 1'b1;

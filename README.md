@@ -163,7 +163,9 @@ Open (signoff/pending lists the sign-off items with their figures):
 
 The test command is `make ci` (what .ci/run calls). It runs the reference
 model's tests, the short skew bench and the reset edge bench (each also once
-on its planted fault), `signoff run --only lock,design,bench,mutants,coverage`
+on its planted fault), the top-level testbench's errors run once on event
+counters that saturate at 0x8000 (`make counter-bad`, which must fail on
+CRC_ERRORS), `signoff run --only lock,design,bench,mutants,coverage`
 at both levels,
 the lane flow through placement with `signoff run --early` and the floorplan
 check (and that check once on a bad input), the lane abstract from the placed
