@@ -93,3 +93,4 @@ Records:
 - top-route-14.rst: horcajo_dps with the mended RTL, the clock balance's stepping fixed, stopped in the last ECO stage with four M2 markers at an SRAM edge
 - top-route-15.rst: top-route-14 finished by a new last stage (shift-mode setup, functional slack, an M2 keep-out beside the SRAMs for its route), and its sign-off: open on levels alone
 - top-route-16.rst: the top's lockup latches on taps of their own (5_8_eco_clock), the trunk's nets kept on the clock layers (5_9_trunk_route), and its sign-off: core_clk insertion 550.4 ps (met), skew 116.6 ps
+- counter-flood-1.rst: the event counters taken through 0x8000 and into saturation by the errors run, and the bench's planted fault

@@ -118,7 +118,7 @@ typical-only views and are estimates.
 | gate simulation | every run, four starts | 24 of 24 at each level | lane-route-5, top-route-16 |
 | mutants, horcajo_dps | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | top-route-16 |
 | mutants, dps_lane | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20, by the lane testbench alone | mutants-3, lane-route-5 |
-| coverage | 90% of lines and branches | 97.0% and 95.6% at the top; 97.3% and 96.6% at the lane, by the lane testbench alone | top-route-16, lane-route-5 |
+| coverage | 90% of lines and branches | 97.0% and 95.8% at the top; 97.3% and 96.6% at the lane, by the lane testbench alone | counter-flood-1, lane-route-5 |
 | power | reported | lane 12.36 mW on the lane testbench's random run (7.57 mW on the top's workload at lane 0 in lane-route-4); top 150.6 mW on the workload at TT, of which 144.4 mW are the eight lanes at 12.36 mW and the SRAMs, and 6.25 mW the top's own cells | lane-route-5, top-route-15 |
 | scan chains shift | every chain | lane 4 of 4 (5,329 flops), top 8 of 8 (44,810 flops), routed netlists | scan-shift-lane on lane-route-5, scan-shift-top on top-route-16 |
 | no unknown control output after reset | every control output | lane 6 of 6, top 7 of 7, routed netlists | four-state-lane on lane-route-5, four-state-top on top-route-16 |
@@ -158,6 +158,9 @@ Open (signoff/pending lists the sign-off items with their figures):
 - the lane's mutant shortfall of one, with the survivors' reasons; under the
   release bars, which count the lane testbench alone, it is the lane's only
   miss, and the top's levels row follows from it (runs/release-bars-2.rst)
+- gate simulation of the routed top's netlist with the errors run's counter
+  floods: not run; on the synthesized netlist the twelve runs pass from four
+  starts (counter-flood-1), and top-route-16's 24 of 24 predate the floods
 
 ## Building and testing
 
